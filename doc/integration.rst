@@ -1,0 +1,221 @@
+==============================
+Washita-WCU integration notes
+==============================
+
+``wcu`` is a flat hard block on ASAP7. It holds the write-cache map of the
+controller, answers the host read and commit ports of the front end, and passes
+pages to the flash back end for flushing and for the power-loss dump. These
+notes give what the chip must provide and what it receives. The port behaviour
+itself is in ``doc/interface.rst``.
+
+
+Clocks
+======
+
+The block takes two clocks and generates none.
+
+============  =========  ============================================================
+Clock         Period     Requirement
+============  =========  ============================================================
+``clk``       1.25 ns    Core clock from the chip's clock generator
+``clk_reg``   2.5 ns     ``clk`` divided by two in the chip's clock generator, with
+                         its rising edges aligned to those of ``clk`` at the pins
+============  =========  ============================================================
+
+The block times every path between the two clocks as synchronous, with
+``clk_reg`` a generated clock of ``clk``. Any offset between their rising edges
+at the pins reaches those paths as skew, so the chip must deliver both with the
+same phase. Inside the block the register tree is balanced to the core tree, and
+the insertion delays are at most 350 ps on ``clk`` and 420 ps on ``clk_reg``.
+
+In scan shift both clocks come from the tester at 100 MHz with ``scan_en`` high.
+In operation ``scan_en`` must be held low.
+
+
+Resets and power fail
+=====================
+
+==============  ================================================================
+Input           Requirement
+==============  ================================================================
+``rst_n``       Active low, asynchronous. Low for at least 8 ``clk`` cycles with
+                ``clk`` running
+``rst_reg_n``   Active low, asynchronous. Low for at least 4 ``clk_reg`` cycles
+                with ``clk_reg`` running
+``pwr_fail``    Active high, asynchronous. High for at least 3 ``clk`` cycles
+                with ``clk`` running
+==============  ================================================================
+
+Both resets are synchronized inside on assertion and on release, so the chip's
+reset controller needs no timing relation to the clocks and no order between the
+two. Either can be applied alone. Because the assertion is synchronized too,
+the outputs of a domain are undefined at power-up until its clock has run for
+three cycles with its reset low. A core reset forgets every page in the table,
+so the chip applies it only at power-up or when the write cache itself is
+discarded. After the core reset the block sweeps its banks for 256 cycles and
+raises its ready outputs when done.
+
+``pwr_fail`` is latched. Once seen, the block freezes commits, dumps and then
+stays done until the next core reset, even if ``pwr_fail`` falls again.
+
+
+Port budgets
+============
+
+The budgets are external delays, relative to the average clock arrival at the
+block's port registers, with 0 ps minimum delay. The chip's timing uses the
+block's Liberty view, which carries the inside part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 22 22
+
+   * - Interface
+     - Clock
+     - Budget
+     - Driving cell
+     - Load
+   * - Read lookup and commit (``rd0_*``, ``rd1_*``, ``cm_*``)
+     - ``clk``
+     - 500 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 4 fF
+   * - Flush descriptors and completions (``fd_*``)
+     - ``clk``
+     - 680 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 10 fF
+   * - AXI4-Lite (``s_axil_*``)
+     - ``clk_reg``
+     - 1.25 ns
+     - ``BUFx4_ASAP7_75t_L``
+     - 4 fF
+
+The resets and ``pwr_fail`` are asynchronous and carry no budget. The scan ports
+are timed only in shift mode.
+
+
+Physical interface
+==================
+
+Outline and pins
+----------------
+
+The outline is frozen together with the RTL. The first outline is 210 x 235.5
+um, with its origin at the lower-left corner.
+
+.. to be filled from the RTL: outline at freeze and pin layers from the floorplan script
+
+====================================================  ======
+Pins                                                  Side
+====================================================  ======
+``rd0_*``, ``rd1_*``, ``cm_*``                        West
+``fd_*`` (descriptors and completions)                East
+``s_axil_*``, ``pwr_fail``, clocks, resets, scan      South
+====================================================  ======
+
+Keep-out
+--------
+
+A 30 x 30 um square at the north-east corner (x from 180 to 210 um, y from 205.5
+to 235.5 um in the first outline) is left for the chip's process monitor. The
+block places nothing there on M1 to M7, neither rows nor cells, pins or shapes.
+
+Reserved tracks
+---------------
+
+The block routes signals on M1 to M7 and leaves a quarter of the M6 and M7
+tracks free for chip nets. Counted from the block origin, M6 track *k* lies at
+y = 0.016 + 0.064\ *k* um and M7 track *k* at x = 0.016 + 0.064\ *k* um, and a
+track is reserved when *k* mod 4 = 2. No block shape comes closer than 0.048 um
+to a reserved track's centre line. The pattern repeats every 0.256 um, so the
+tracks line up with the chip's when the block is placed in R0 with its origin at
+a multiple of 0.256 um from the chip's track origin. Another orientation must
+be checked against the pattern first.
+
+Power
+-----
+
+The block's power pins are its VDD and VSS straps on M9, and the chip connects
+its grid to them. The block also uses M8 for its grid. The static drop limit
+of 2% per rail is shared between the block and the chip, since the drops add. The
+block's share is measured assuming 6 mW for each bank SRAM and 4 mW for each
+ring SRAM, and the total draw is estimated at about 96 mW.
+
+.. to be filled from the RTL: M9 strap pitch and width, and the block's measured drop
+
+
+Abstract
+========
+
+The LEF abstract gives the outline, the signal pins with their layers, and the
+VDD and VSS pins on M9. It marks as obstruction everything the block uses on M1
+to M9, except the reserved tracks on M6 and M7, which stay open for chip nets,
+and the keep-out on M1 to M7, which stays open for the process monitor. The
+chip's router may use those openings and nothing else over the block.
+
+
+Hand-off views
+==============
+
+Every view is built from the checkout by ``make``. None is kept in the
+repository.
+
+.. to be filled from the RTL: make target for each view
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - Final layout with fill
+   * - LEF
+     - Abstract, as above
+   * - Liberty
+     - Timing view of the block, one file per corner
+   * - Netlist
+     - Verilog of the routed block, scan chains included
+   * - SPEF
+     - Extracted parasitics, one file per corner
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes
+   * - Routed database
+     - OpenROAD database of the final block
+   * - Layout report
+     - Clock wirelength by layer and the count of shapes on reserved tracks
+       and in the keep-out
+
+Whether the block has signed off, and the figures it reached, are stated in the
+README.
+
+
+Flush completion
+================
+
+The back end must follow these rules, or pages are lost or the block stalls.
+
+1. Descriptors are offered in order, each held until ``fd_ready``. The block
+   makes no progress on commits for long if descriptors are not taken, because
+   the ring only drains through them.
+2. For a FLUSH (lpn, slot) the back end programs the page from that DRAM slot.
+   Once the page is safe in NAND, it sends one completion with the same lpn and
+   slot on ``fd_done_*``. Completions may come in any order.
+3. Until its completion arrives the page still reads as a hit with that slot, so
+   the host keeps reading the DRAM copy. The front end must not reuse the slot
+   before then.
+4. A completion for a page that has since been committed again has no effect.
+   It is harmless and needs no special handling.
+5. After a power fail the completion port stops taking completions. Every FLUSH
+   that the back end has taken, including those offered after the power fail,
+   must still be programmed, because those pages are left out of the dump.
+6. The dump follows as DUMP descriptors and ends with DUMP_END. A page can
+   appear in more than one DUMP, always with the same slot, and the back end
+   must accept the repeat.
+7. An ERROR descriptor reports a ring entry or a bucket way that could not be
+   read. It carries lpn 0, and the slot of the entry where that was readable.
+   The back end passes it to firmware and goes on.
+8. A core reset can withdraw a descriptor that was offered and not yet taken.
+   After the reset the block has forgotten every page, and completions for
+   earlier FLUSH descriptors have no effect.

@@ -1,0 +1,759 @@
+=========================
+Washita-WCU specification
+=========================
+
+Washita-WCU is the write-cache lookup and dump-order unit of the SSD controller.
+For each dirty page held in the controller's DRAM write cache, which capacitors
+keep alive through a power loss, the block records the DRAM slot of the page's
+latest copy. The front end asks it on each host read and tells it on each
+commit. The block also passes pages to the flash back end in the order they were
+committed, both for routine flushing and for the dump after power is lost, and
+what a read returns has to match what the dump writes.
+
+We build it as one flat level, ``wcu``, on ASAP7 at 800 MHz, with about 50,000
+standard-cell instances and ten SRAM macros. The ports, the registers and the
+outcomes that the testbench checks are specified in ``doc/interface.rst``. The
+chip owner's notes are in ``doc/integration.rst``, and the review of the plan is
+in ``doc/design_review.rst``.
+
+
+Units
+=====
+
+The table maps a logical page number (LPN) to a bucket, which is one row of one
+bank and holds two entries (ways). Four requesters share the banks: the two
+read-lookup ports, the commit port and the retire requester. The ports hash the
+LPN to find the bucket. The retire requester carries retire probes, flush
+completions and the probes of the power-loss dump, and takes its bucket from the
+ring or from the hash.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``wcu_port_buffer``
+     - Skid buffer of two entries on each port, ready driven from a flop
+   * - ``wcu_hash``
+     - XOR fold of the LPN to bank and row
+   * - ``wcu_arbiter``
+     - Per bank and cycle, one grant or one drain, round robin among the four
+       requesters, plus the credits and the sweep after reset
+   * - ``wcu_bank`` (one per bank)
+     - Request register in front of the SRAM, six-entry write buffer,
+       forwarding to reads
+   * - ``wcu_response_crossbar``
+     - Eight 128-bit bank outputs to the four paths (rd0, rd1, commit, retire)
+   * - ``wcu_bucket_correct`` (four)
+     - Decodes both ways with SEC-DED (64,56), corrects single errors and flags
+       each way that cannot be corrected
+   * - ``wcu_bucket_compare`` (four)
+     - Picks the newest window record, compares the ways, gives hit and slot
+   * - ``wcu_commit``
+     - Window, bucket updates of the commit and retire paths, their encoding and
+       write bus, commit response
+   * - ``wcu_ring``
+     - Ring of commit order over two SRAMs, with head, tail, reservations,
+       append and read-ahead buffers and SEC-DED (39,32)
+   * - ``wcu_retire``
+     - Probe start, completion queue, live check, descriptor FIFO
+   * - ``wcu_power_loss``
+     - Freeze, drain, walk, sweep and end of the dump
+   * - ``wcu_status``
+     - Counters, sticky error bits and the injection arm, in the core domain
+   * - ``wcu_registers``
+     - AXI4-Lite slave on ``clk_reg``
+   * - ``wcu_sram_bank``, ``wcu_sram_ring``, ``wcu_clock_gate``, ``wcu_sync``,
+       ``wcu_reset_sync``
+     - Wrappers for the SRAM macros, the ICG cells and the synchronizers
+
+The parameter ``BANKS`` ranges from 4 to 8. The signed-off build uses 8, hence
+the ten macros, and the RTL has to elaborate and pass the testbench with 4 as
+well, where the table has half as many buckets.
+
+
+Memories and word formats
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Use
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - 1,404.5
+     - One bank, 256 buckets of two ways
+   * - ``fakeram7_2048x39``
+     - 2
+     - 20.33 x 166.6
+     - 3,387.0
+     - Ring entries, even entries in one macro and odd in the other
+
+Eight banks of 256 buckets give the table 2,048 buckets of two ways (4,096
+entries), and the two ring macros give 4,096 ring entries.
+
+Both macros are single-port. The address is sampled at the rising clock edge,
+read data follow 218 ps later, and all inputs need 50 ps of setup and hold. Only
+a typical-corner Liberty exists for them, so figures here that rest on it are
+estimates. The bank macro has no write mask, so a bucket write always carries
+both ways. The kit's simulation model drives X on ``rd_out`` while ``ce_in`` is
+low, so the RTL uses ``rd_out`` only in the cycle after it issued a read.
+
+Bucket word
+-----------
+
+Way 0 sits in bits [63:0] of the bank word and way 1 in bits [127:64]. Each way
+is one 64-bit entry.
+
+========  ========  =====================================================
+Bits      Field     Meaning
+========  ========  =====================================================
+[31:0]    lpn       Logical page number
+[51:32]   slot      DRAM slot of the newest copy
+[55:52]   state     See below
+[63:56]   check     SEC-DED (64,56) check bits over [55:0]
+========  ========  =====================================================
+
+==========  ========  ================================================
+state       Name      Meaning
+==========  ========  ================================================
+4'b0000     empty     Way free
+4'b0001     VALID     Page dirty, no FLUSH issued yet
+4'b0011     FLUSHING  FLUSH descriptor issued, completion not yet seen
+==========  ========  ================================================
+
+No other state value is ever written. The all-zero entry is a codeword of the
+code, so the sweep after reset writes zeros and the empty bucket decodes clean.
+
+Ring word
+---------
+
+Entry *i* of the ring is stored at row ``i[11:1]`` of macro ``i[0]``. Neighbouring
+entries therefore alternate between the macros, and the read-ahead can fetch one
+from each.
+
+========  ========  =====================================================
+Bits      Field     Meaning
+========  ========  =====================================================
+[19:0]    slot      Slot given by the commit
+[22:20]   bank      Bank of the bucket (bit 22 is 0 when ``BANKS`` is 4)
+[30:23]   row       Row of the bucket
+[31]      way       Way written by the commit
+[38:32]   check     SEC-DED (39,32) check bits over [31:0]
+========  ========  =====================================================
+
+The hash from LPN to bank and row is defined in ``doc/interface.rst``, since
+the testbench needs it. It puts consecutive LPNs in consecutive banks, so a
+sequential stream spreads over all of them.
+
+
+Pipeline
+========
+
+We count edges from the one at which a port buffer accepts a request (edge 0).
+The retire requester has no port buffer and presents its request in the cycle
+after edge 0, so from edge 1 on all four requesters pass the same stages.
+
+====  =============================================================  ===============
+Edge  Register loaded at this edge                                   Place
+====  =============================================================  ===============
+0     Port buffer                                                    West zone
+1     Grant and row (hash and arbitration done)                      West zone
+2     Bank request register, driving the SRAM pins                   Bank channel
+3     Address taken by the SRAM                                      Bank
+4     Crossbar register (SRAM data via write-buffer forwarding and   Middle band
+      the crossbar)
+5     Corrected ways and a per-way uncorrectable flag                Middle band
+6     Window select, way compare, update decision for commit and     Middle band
+      retire
+7     Response register of a read or commit, or encoded update on    West zone or
+      the write bus, ring append, retire result                      middle band
+8     Update written into the bank's write buffer                    Bank channel
+====  =============================================================  ===============
+
+A read or commit therefore answers seven cycles after acceptance when no other
+request holds its bank, against the limit of eight. The SRAM data reach the
+edge-4 register in the cycle after the address edge, through the forwarding
+multiplexer and the crossbar, with no register of their own.
+
+Write buffers, drain slots and credits
+--------------------------------------
+
+Each bank has a six-entry write buffer. An entry holds a whole bucket (128 bits)
+and its row. It enters at edge 8 and remains in the buffer, visible to forwarding, up to the
+edge where the SRAM stores it. The single-port SRAM cannot read and write in one
+cycle, so the buffer drains only when the arbiter grants it a drain slot. A bank
+gets one whenever it has buffered entries and no request granted that cycle.
+When a bank has buffered entries but no free credit, the arbiter grants no
+request there and drains instead. During the
+power-loss drain, banks with buffered entries drain ahead of reads.
+
+Credits guard the buffer. A bank has six, one per entry. A commit or retire-path
+request that may write takes a credit of its bank at grant. The credit returns
+when the SRAM stores that update from the buffer, or at edge 6 if the decision
+leaves the bucket unchanged. Reads take no credit. Since a credit is
+held from grant until the SRAM write, the updates in flight and in the buffer
+cannot outnumber the entries.
+
+For example, six commits granted to bank 0 in cycles 0 to 5 take all six
+credits. If reads to bank 0 then arrive every cycle, the buffer fills from cycle
+7, and from then on the bank has entries and no free credit, so the arbiter holds
+the reads and drains. Each drain writes two edges after its slot and returns one
+credit, and a seventh commit is granted only then. Had the credit come back when
+the update entered the buffer, the full buffer would show six free credits, no
+drain would be forced and the seventh update would have nowhere to go (DR-23).
+
+Order and the window
+--------------------
+
+Requests are ordered by the cycle of their grant. A request sees the
+updates of all earlier grants. It finds them in the SRAM, in the bank's write
+buffer (forwarded into edge 4) or in the window (at edge 6).
+
+Take a request granted at edge *g*. It reads the SRAM at edge *g*\+2, and the
+forwarding compare that feeds edge *g*\+3 sees the buffer as loaded at edge
+*g*\+2. An update granted at *g'* reaches the buffer at *g'*\+7, so the buffer
+and the SRAM together cover the updates granted at *g*\-5 or earlier. The
+request decides at edge *g*\+5 from window records loaded up to edge *g*\+4. A
+decision is loaded at *g'*\+5, so the window must hold the decisions of grants
+*g*\-4 to *g*\-1, which is four cycles. At most two decisions are made per cycle
+(commit and retire, and only on different banks), so the window holds up to eight
+records. Each record holds the bank, row and grant cycle, the new bucket before
+encoding and the flag of each uncorrectable way, so a request served from the
+window still sees such a way as uncorrectable.
+
+The window is checked at edge 6 by all four paths, which pick the newest
+matching record by grant cycle. A read granted the cycle after a commit to the
+same bucket therefore still sees the commit's result (DR-1). The decision of grant *g*\-1 is loaded at edge
+*g*\+4, one cycle before the decision of grant *g*, so the compare, the select
+and the new-bucket logic form a loop of one cycle. The ECC encode is kept out of
+that loop and runs between edges 6 and 7. The pipeline model checks the window
+depth for these stage numbers (``doc/models.rst``).
+
+
+Commits and the ring
+====================
+
+A commit of (lpn, slot) finds its bucket and decides at edge 6. The outcomes
+(INSERTED, REPLACED, FULL and ERROR) and their order of precedence are given in
+``doc/interface.rst``. For INSERTED and REPLACED the commit unit writes (slot, bank,
+row, way) at the tail of the ring, and the flush and the dump follow the ring.
+
+Each accepted commit reserves one ring entry at acceptance. The decision turns
+the reservation into an appended entry or, for FULL and ERROR, releases it. The
+commit port's ready is low while the free entries (4,096 less the appended and
+the reserved) do not cover a fixed margin. The margin counts the two skid-buffer
+entries and the commits that can be accepted between the cycle the room is
+computed and the cycle ready falls. This keeps an append from ever finding the
+ring full (DR-4).
+
+.. to be filled from the RTL: the commit margin of wcu_ring
+
+The ring is "short" when fewer than 64 entries are free, and a short ring runs
+the retire probe whatever the control registers say.
+
+Retire probe
+------------
+
+Until a power-loss freeze, the retire requester probes the ring head when the
+ring is not empty and any of these holds:
+
+* retirement is enabled and the ring count is at least the threshold register,
+* the ring is short,
+* a FULL response started a run that has not yet probed every ring entry that
+  was present at the FULL (DR-27).
+
+It starts a probe only while the descriptor FIFO has room for all probes in
+flight. A probe pops the head and reads the bucket at (bank, row).
+
+* The ring word is uncorrectable. An ERROR descriptor goes out, the sticky ring
+  error bit and the sweep flag are set, and the head advances (DR-25).
+* The way at the entry is uncorrectable. An ERROR descriptor carrying the ring
+  slot goes out, the sticky bucket error bit is set, the head advances and
+  nothing is written (DR-7).
+* The way is VALID with the ring entry's slot. The entry is live, the way becomes
+  FLUSHING and FLUSH (lpn, slot) is queued.
+* Otherwise the entry is stale (the way is empty, holds another slot or is
+  already FLUSHING) and it is dropped.
+
+No entry is discarded without a descriptor unless it is proven stale. Advancing
+the head after an ERROR keeps the ring moving, and the sweep before DUMP_END makes
+up for the lost ring word if power fails later. A page whose ring word was lost
+stays VALID with no ring entry, so it is flushed only by such a dump or lost at
+the next core reset. Software sees this in the sticky bit.
+
+Flush completion
+----------------
+
+A FLUSHING way still reads as a hit with its slot, because the newest copy is in
+DRAM until the back end has programmed it (DR-24). The back end reports each
+programmed page on the completion port as (lpn, slot). The completion is queued,
+hashed and sent through the retire requester as a probe that may write. If a way
+holds the LPN, is FLUSHING and holds that slot, the way becomes empty. Otherwise
+nothing changes, which covers a page that was committed again after its FLUSH.
+A commit of a FLUSHING page replaces it as usual and the way returns to VALID
+with the new slot.
+
+
+Power-loss sequence
+===================
+
+``pwr_fail`` is brought in through a two-flop synchronizer and held in a latch
+flop. It has to stay high for three core cycles or more (DR-13). The sequence then runs
+in five steps.
+
+1. Freeze. The commit port and the completion port drop ready. Commits already
+   accepted (the skid buffer included), queued completions and probes in flight
+   run to their end.
+2. Drain. Window records expire, the write buffers empty with priority over
+   reads, and so does the ring append buffer (DR-15).
+3. Walk. The ring is read from head to tail and each entry is probed without an
+   update. A live entry gives DUMP (lpn, slot). Entries that are stale or
+   FLUSHING give nothing, and uncorrectable ones give ERROR as in a retire
+   probe. FLUSH descriptors queued before the freeze leave ahead of the first
+   DUMP, since there is one FIFO.
+4. Sweep. When the sweep flag is set, by a bad ring word before or during the
+   dump, both ways of all buckets are read. Each VALID way gives DUMP (lpn,
+   slot), so a page whose ring word was lost is still dumped. An uncorrectable
+   way gives ERROR, and FLUSHING ways are skipped because their FLUSH has left.
+5. End. DUMP_END goes out, after which the sequencer remains done until the
+   next core reset.
+
+Reads are served throughout. The table does not change after the drain, so a
+read during the dump returns what the dump writes out. A core reset during the
+dump ends it with no DUMP_END.
+
+
+Error correction
+================
+
+Both codes are Hsiao codes, whose check-matrix columns all have odd weight. A
+zero syndrome means clean, an odd-weight syndrome that matches a column is
+corrected, and any other syndrome is uncorrectable.
+
+.. to be filled from the RTL: the two check matrices, as wcu_bucket_correct and wcu_ring implement them
+
+Both ways of a bucket are decoded on each of the four paths at edge 5. A corrected way
+is used corrected, and an update writes it back with fresh check bits. An
+uncorrectable way carries a flag to the compare and to the encoder. The encoder
+does not give such a way fresh check bits. It inverts the check bits it computes
+from the raw data instead (DR-6). The stored word then has the syndrome 8'hFF,
+whose weight is even, so the decoder keeps reporting it as uncorrectable however
+often the bucket is rewritten. The ring's 7-bit code could not do this, since an all-ones syndrome
+there has odd weight, but ring words are never rewritten.
+
+Ring words are decoded once at the head. A corrected word is used, an
+uncorrectable one is handled as described under the retire probe.
+
+Error injection, armed from the INJECT register, flips one or two low bits of
+the next bucket update on the write bus (way 0's entry) or of the next ring
+append. The stored copy carries the error, while a request that takes the
+bucket from the window sees the decision without it. The counters, the sticky bits
+and the injection arm are kept in the core domain, so events in consecutive
+cycles are each counted once (DR-9).
+
+
+Clocks
+======
+
+=========  ============  ========  ==========================================
+Clock      Port          Period    Source
+=========  ============  ========  ==========================================
+clk        ``clk``       1.25 ns   Core clock
+clk_reg    ``clk_reg``   2.5 ns    Divided from ``clk`` by the chip's clock
+                                   generator, rising edges aligned at the pins
+=========  ============  ========  ==========================================
+
+``clk_reg`` is a generated clock of ``clk``, so each crossing between the two
+is a timed, synchronous path with one core period to settle. Values that the
+register block reads from the core (counters, status, the injection arm) cross
+this way with no synchronizer. Control values cross the other way the same
+route. A register write that must act once in the core (arming an injection,
+clearing sticky bits) is a strobe of one ``clk_reg`` cycle. The core sees it for
+two ``clk`` cycles, so the core acts on its rising edge only.
+
+``pwr_fail`` is the only asynchronous input besides the resets. It goes through
+``wcu_sync``. Clock gates are ``ICGx1_ASAP7_75t_L`` cells inside
+``wcu_clock_gate``, whose test enable is tied to ``scan_en``.
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``rst_reg_n`` the register domain. Each is
+asynchronous at the pin, active low, and passes through its own
+``wcu_reset_sync``, two flops with no asynchronous clear, so both the assertion
+and the release are synchronized (DR-26). The active-high output of the
+synchronizer resets the flops of its domain synchronously and masks the domain's
+ready and valid outputs, so that no handshake completes into logic held in reset
+(DR-8). The scan flops of the kit have no asynchronous reset, which
+is why the resets in the design are synchronous.
+
+Either reset may be asserted alone or with the other. The domain that is not
+reset keeps running. The register domain samples the core reset on ``clk_reg``
+with one flop and keeps awready, wready and arready low as long as that copy is
+set (DR-28).
+
+Minimum lengths
+---------------
+
+A reset input must stay low until its effect has reached all of its
+domain. The first synchronizer flop may settle late at the falling edge, which
+costs one cycle.
+
+.. list-table:: ``rst_n``, in ``clk`` cycles
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - First synchronizer flop takes the low level, one cycle late at worst
+     - 1
+   * - Two-flop synchronizer
+     - 2
+   * - Synchronous reset clears the pipeline and the other core flops, and
+       gates ready and valid
+     - 1
+   * - Register domain samples the core reset at its next ``clk_reg`` edge
+     - 2
+   * - That copy is held over one further ``clk_reg`` edge, so an AXI access
+       accepted just before it is answered while the copy is set
+     - 2
+   * - Minimum low time of ``rst_n``
+     - 8
+
+.. list-table:: ``rst_reg_n``, in ``clk_reg`` cycles
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - First synchronizer flop takes the low level, one cycle late at worst
+     - 1
+   * - Two-flop synchronizer
+     - 2
+   * - Synchronous reset clears the register block, AXI ready and valid are
+       gated, and the core sees the default control values at its next edge
+     - 1
+   * - Minimum low time of ``rst_reg_n``
+     - 4
+
+The testbench checks both at these lengths, separately and at once, from random
+state and at each cycle of a transfer between the clocks.
+
+What each reset clears
+----------------------
+
+``rst_n`` clears the core flops: port buffers, pipeline valids, write buffers,
+credits, the window, the ring's head, tail, count and reservations, the retire
+state, the completion queue, the descriptor FIFO, the power-loss sequencer, the
+counters, the sticky bits and the injection arm. The SRAM contents are not
+cleared. After the release the arbiter sweeps all banks in parallel, one row per
+cycle for 256 cycles, writing empty buckets, and the core ports stay not ready until
+the sweep has finished. The ring starts empty, so its old words are not read. A
+core reset forgets all entries in the table. In the middle of a dump it stops
+the dump, and no DUMP_END is sent.
+
+``rst_reg_n`` clears the AXI state and the CONTROL and THRESHOLD registers. The
+core keeps running with the default values (retirement enabled, threshold 1,024)
+and keeps its counters, sticky bits and injection arm.
+
+
+Scan and modes
+==============
+
+=====  ==============================  =========  ====================================
+Mode   Clocks                          scan_en    Use
+=====  ==============================  =========  ====================================
+func   ``clk`` 1.25 ns, ``clk_reg``    0          Operation
+       2.5 ns
+shift  Both 10 ns from the tester      1          Scan shift
+=====  ==============================  =========  ====================================
+
+All flops except the synchronizer flops of ``wcu_sync`` and ``wcu_reset_sync``
+are scan flops. The flops are stitched after global placement into 20 chains of
+at most 800 flops, ordered by location. Flops on ``clk_reg`` go on separate
+chains, and no chain has a synchronizer as its last element. ``scan_out`` is
+tied low in the RTL and driven by the stitched chains in the netlist.
+
+
+Floorplan
+=========
+
+The first outline is 210 x 235.5 um (49,455 um2), with (0, 0) at the lower left.
+It is fixed at RTL freeze for 52% utilization, taken as (synthesized cell area +
+macro area) / core area. If the design grows, the block gets wider, to at most
+1.4 times its height. Before freeze we size the middle band and the channels
+from the congestion of the first global route (DR-10). The coordinates below are
+nominal, and the floorplan script snaps them to the site and track grids.
+
+.. to be filled from the RTL: the outline at freeze (width, height, area)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Object
+     - x (um)
+     - y (um)
+     - Orientation
+   * - West zone with port buffers, hash, arbiter and read response
+       registers, register block in its southern part
+     - 0 to 22
+     - 0 to 235.5
+     -
+   * - Banks 0 to 3 (south row), facing pairs around a shared 22 um pin
+       channel
+     - 24 to 139
+     - 2 to 86
+     - R180, MX, R180, MX
+   * - Middle band with crossbar, correction, compare, commit and retire logic
+     - 24 to 139
+     - 88 to 147.5
+     -
+   * - Banks 4 to 7 (north row), paired like the south row
+     - 24 to 139
+     - 149.5 to 233.5
+     - MY, R0, MY, R0
+   * - Ring macro A
+     - 149.3 to 169.7
+     - 4 to 170.6
+     - R0
+   * - Ring macro B, with a 12 um pin channel to macro A
+     - 181.7 to 202.0
+     - 4 to 170.6
+     - R0
+   * - East channel with descriptor FIFO, completion queue and flush-side pins
+     - 202 to 210
+     - 4 to 200
+     -
+   * - Process-monitor keep-out
+     - 180 to 210
+     - 205.5 to 235.5
+     -
+
+With these orientations each bank's pins point into its shared channel, and
+its ``rd_out`` pins are on the edge nearest the band (DR-11). The crossbar's
+1,024 bits come out of the four pair channels into the band and run along it.
+Over the banks it may also use M5 to M7, because the macros obstruct only up to
+M4. Each cross-section of the band has to pass at least 512 crossbar bits plus
+the 272-bit write bus, so the band is kept about 60 um tall.
+
+The keep-out is a 30 x 30 um square at the north-east corner. Inside it there
+are no rows and no cells, pins or shapes from M1 to M7.
+
+=====================================================  =======
+Interface                                              Side
+=====================================================  =======
+Read lookup (``rd0_*``, ``rd1_*``), commit (``cm_*``)  West
+Flush descriptors and completions (``fd_*``)           East
+AXI4-Lite, ``pwr_fail``, clocks, resets, scan          South
+=====================================================  =======
+
+
+Power grid
+==========
+
+The grid is made of followpin rails on M1 and M2, narrow M5 straps, and straps
+on M8 and M9. The M9 straps are the block's power pins. Where an M5 strap
+crosses an SRAM it connects to the macro's M4 rails. M5 reaches M8 through via
+stacks, because a strap on M6 or M7 would not fit between the reserved tracks,
+and the stacks' M6 and M7 landings sit between them. The keep-out holds no grid
+shapes below M8. The static drop budget is 2% of the supply on each rail,
+assuming 6 mW for each bank SRAM and 4 mW for each ring SRAM.
+
+.. to be filled from the RTL: strap widths and pitches on M5, M8 and M9, as the power-grid script sets them
+
+Reserved tracks
+---------------
+
+A quarter of the M6 and M7 tracks are left to chip nets. M6 runs horizontally
+with track *k* at y = 0.016 + 0.064\ *k* um, and M7 vertically with track *k* at
+x = 0.016 + 0.064\ *k* um, both from the block origin. A track is reserved
+when *k* mod 4 = 2. We count a block shape as occupying a reserved track if some
+part of it comes within 0.048 um of the centre line, which is half the minimum
+width (0.016 um) plus the minimum spacing (0.032 um).
+
+Reserved tracks repeat every 0.256 um. A minimum-width wire (0.032 um) on any
+free track is legal, since its edge lies 0.048 um from the nearest reserved
+centre line. A wider shape, such as a via landing, fits only centred on a track
+with *k* mod 4 = 0, and then up to 0.160 um wide. The floorplan puts routing
+blockages on all reserved tracks, and the grid keeps its landings inside those
+0.160 um bands.
+
+
+Clock tree
+==========
+
+==========================================  ============================
+Target                                      Value
+==========================================  ============================
+Skew, each clock                            80 ps
+Insertion delay, ``clk``                    350 ps at most
+Insertion delay, ``clk_reg``                420 ps at most, and balanced
+                                            to ``clk`` within the skew
+Port registers of one interface             Within 5% of the period of
+                                            their mean arrival (62.5 ps
+                                            on ``clk``, 125 ps on
+                                            ``clk_reg``)
+==========================================  ============================
+
+The ``clk`` tree is rooted at the south pin. Its trunk and branches use free M6
+and M7 tracks only, and only the leaf nets, from the last buffer or clock gate to
+the sinks, run lower. On a net above the leaf level, pin access is the via stack
+over a pin and any wire on M1 to M5 within 1 um of that pin. The layout report
+counts all other wire below M6 on such nets as a fault. The SRAM clock pins are
+sinks of the ordinary flop tree, with no macro tree of their own. Each bank's
+request registers sit on the same leaf as the SRAM clock pin, which lets
+placement rather than delay buffers meet the 50 ps SRAM hold (DR-20). The port
+registers of one interface lie up to 200 um apart, so the tree must balance
+them explicitly (DR-21).
+
+
+Sizes and margins
+=================
+
+Stage budget
+------------
+
+At the slow corner (SS, 0.63 V, 100 C) roughly 1.0 ns of a core cycle remains
+for logic and wire. The flop figures are from the kit's SS Liberty for
+``DFFHQNx1_ASAP7_75t_L`` at a moderate load and slew.
+
+==========================================  =========
+Item                                        ps
+==========================================  =========
+Period                                      1,250
+Setup uncertainty                           -35
+Clock to output                             about -65
+Setup                                       about -20
+Skew, full tree target                      -80
+5% late derate on a 1 ns data path          -50
+Left for logic and wire                     about 1,000
+==========================================  =========
+
+The SRAM output path starts at the macro clock pin. With its 218 ps access time
+and the constraints' 10% late derate on the macros, about 835 ps is left for the
+forwarding multiplexer, the crossbar and the wire to the band (estimate). We
+expect three paths to limit the clock: this one into edge 4, the one-cycle
+update loop at edge 6, and the edge-2 path from the grant in the west zone to
+the farthest bank channel.
+
+The port budgets are external delays relative to the average clock arrival at
+the port registers. Each input lands in a port register and each output leaves
+from one, so the block's share is wire and buffers only.
+
+==========================  ========  ========  ===================
+Interface                   Period    External  Left inside
+                            (ps)      (ps)      (ps, about)
+==========================  ========  ========  ===================
+Read and commit ports       1,250     500       690 in, 650 out
+Flush and completion ports  1,250     680       510 in, 470 out
+AXI4-Lite                   2,500     1,250     1,190 in, 1,150 out
+==========================  ========  ========  ===================
+
+Area and utilization
+--------------------
+
+The macros take 8 x 1,404.5 + 2 x 3,387.0 = 18,010 um2. In the first outline of
+49,455 um2, 52% utilization is 25,717 um2, which leaves 7,707 um2 for
+synthesized cells. The flops alone, about 15,200 at 0.2916 um2, take about
+4,430 um2 of that, and the other 30,000 or so cells would have to average about
+0.11 um2, close to a two-input gate (``NAND2x1`` is 0.087 um2). The first
+outline is therefore tight. At freeze it is recomputed as (cell area + 18,010) /
+0.52, and the widest allowed (1.4 x 235.5 = 329.7 um) gives 77,640 um2, room for
+22,360 um2 of cells at the same height.
+
+Scan flops and cells of four or more inputs are padded by one site (0.054 x
+0.27 um) left and right, 0.029 um2 per cell. On the flops alone that is about
+440 um2, nearly one point of utilization, before the wide gates are counted.
+
+Flops and scan
+--------------
+
+The write buffers hold 8 banks x 6 entries x (128 + 8) bits = 6,528 flops. The
+window, port buffers, pipeline registers, ring buffers, FIFOs and counters bring
+the total to about 15,200. On 20 chains that is 760 flops per chain, within the
+limit of 800. About 1,200 SRAM inputs need hold delay at the fast corner (8 x 138
+bank inputs and 2 x 52 ring inputs), which is why the request registers share
+the SRAM's leaf.
+
+Ring and descriptor FIFO
+------------------------
+
+The ring has one entry per table entry (4,096). Each VALID way has one live
+ring entry, the one appended by its last commit, and the rest of the ring holds
+stale entries waiting to be dropped. The probe pops the head whatever it finds,
+so the ring cannot block for good while descriptors leave. At half load it has
+2,048 entries for stale ones.
+
+To sustain one probe per cycle with ``fd_ready`` high, the descriptor FIFO must
+hold each probe from its grant until its descriptor is counted out of the FIFO
+again. That is the six edges from grant to result plus the cycles in which a
+freed place reaches the check before a probe (DR-19).
+
+.. to be filled from the RTL: descriptor FIFO depth and completion queue depth
+
+Throughput
+----------
+
+We modelled four requesters that never idle, each write holding its credit from
+grant to drain (about eight cycles). The model gives these bank requests per
+cycle, against targets of 3.0 with eight banks and 1.5 with four.
+
+========================  ==========  ==========
+Write-buffer entries      8 banks     4 banks
+========================  ==========  ==========
+4                         3.09        2.33
+6 (built)                 3.23        2.41
+========================  ==========  ==========
+
+The testbench measures the figure from the GRANTS counter in its workload run.
+
+Power
+-----
+
+Logic is estimated at about 40 mW and the SRAMs at 56 mW (8 x 6 + 2 x 4), about
+140 mA at the typical 0.7 V. The static drop limit is 2% of the supply on
+each rail.
+
+
+Planned size
+============
+
+Synthesis may come out off the plan at ``BANKS`` = 8. The planned size is then
+corrected here, and no logic is added or removed to meet it.
+
+.. to be filled from the RTL: first synthesis counts at BANKS = 8, with the run that gave them
+
+=============================================  ==============  ==========
+Item                                           Plan            Measured
+=============================================  ==============  ==========
+Cells after synthesis                          about 45,000
+Instances after scan, tree, hold and repair    about 52,000
+Flops                                          about 15,200
+Cell area that the first outline allows (um2)  7,707
+Macros                                         10
+=============================================  ==============  ==========
+
+
+Models
+======
+
+The ordering rules are checked by two Murphi models, each at the smallest
+configuration in which requests can collide. The message model treats a message
+that arrives in a state not expecting it as an error. The pipeline model
+advances one clock at a time through the stage table above, holding the table,
+buffers, credits, window and ring, with no stall or bypass beyond those
+described here. Together they check ownership, data, order and
+freedom from deadlock. What each leaves out, what had to be decided while
+writing them and the counterexamples they gave are in ``doc/models.rst``, and
+each counterexample becomes a directed case of the testbench.
+
+.. to be filled from the RTL: findings of the model runs that changed this document

@@ -23,25 +23,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_reg", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wcu_tb",
-    "files": ["model/wcu_ref.sv", "tb/wcu_tb.sv"],
+    "files": [
+      "model/wcu_ref.sv",
+      "tb/wcu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=ecc",
+      "+test=ring_full",
+      "+test=power_fail",
+      "+test=power_fail_ring_error",
+      "+test=resets",
+      "+test=axi",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/wcu_ref.sv",
-  "macros": ["fakeram_256x128", "fakeram7_2048x39"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/wcu_func.sdc"]},
-  "goal": {"figure": "bench_bank_requests_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/wcu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bank_requests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -195,7 +195,6 @@ module wcu_retire #(
   logic probe_run;
   logic ring_turn;
   logic ring_request;
-  logic release_first;
   logic take_probe;
   logic take_bad;
   logic take_sweep;
@@ -207,7 +206,10 @@ module wcu_retire #(
   assign ring_turn = head_valid & (probe_run | walk);
   assign ring_request = ring_turn & ~head_bad & room;
 
-  assign take_release = ~next_valid & (done_count != 2'd0) & (release_first | ~ring_request);
+  // Completions go ahead of probes. A completion queued behind a later probe
+  // of the same page could otherwise free the new FLUSHING copy when the
+  // front end has reused the slot.
+  assign take_release = ~next_valid & (done_count != 2'd0);
   assign take_probe = ~next_valid & ring_request & ~take_release;
   assign take_sweep = ~next_valid & sweep & ~sweep_issued & room;
 
@@ -218,16 +220,6 @@ module wcu_retire #(
 
   assign head_pop = take_probe | take_bad;
   assign sweep_flag_set = take_bad;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      release_first <= 1'b0;
-    end else if (take_release) begin
-      release_first <= 1'b0;
-    end else if (take_probe) begin
-      release_first <= 1'b1;
-    end
-  end
 
   // Sweep over every bank, row and way
   logic [SWEEP_BITS-1:0] sweep_index;

@@ -1,6 +1,6 @@
-======================
+========================
 Ordering protocol models
-======================
+========================
 
 Two Murphi models check the ordering and replay rules of the block: which slot
 is newest for a page, what the flush and the power-loss dump send to the back
@@ -20,11 +20,12 @@ Message model
 =============
 
 The model holds the table, the ring, the commit queue, the ring append buffer,
-the descriptor FIFO, the completion queue and the power-loss sequencer, with the
-front end and the back end around them. A commit decision, a retire probe and a
-completion each act on the table in one step. Port transfers, the ring append
-and each step of the power-loss sequence are separate steps, so any of them can
-come between the others.
+the retire requester, the completion buffer, the descriptor FIFO and the
+power-loss sequencer, with the front end and the back end around them. A
+commit decides in one step. A retire probe or a completion is first issued to
+the retire requester and decides in a later step, so commits can decide in
+between, as they can between a grant and edge 6. Port transfers, the ring
+append and each step of the power-loss sequence are separate steps too.
 
 .. list-table::
    :header-rows: 1
@@ -43,35 +44,38 @@ come between the others.
      - 3
      - Pages and slots are symmetric, which the checker exploits
    * - Ring
-     - 3 entries
-     - Enough for an old entry, a newer one and a reused slot
+     - 4 entries
+     - Short when no entry is free
    * - Commit queue
      - 2
      - The skid buffer
+   * - Retire requester
+     - 1
+     - One probe or completion between issue and decision
+   * - Completion buffer
+     - 1
+     -
    * - Descriptor FIFO
      - 2
      -
-   * - Completion queue
-     - 1
-     -
-   * - Read ports
-     - 1
-     - Stands for both ports
 
-The front end commits any page with any free slot and retries every FULL. A
-slot is free when no VALID way, queued commit, retry, undelivered FLUSH or
-FLUSH without an accepted completion refers to it. This lets the front end reuse
-a slot at the same location, which gives the early flush and the double dump of
-the design review (DR-14). Each page has at most one commit outstanding, a retry
-included. The back end takes descriptors when it likes and completes flushes in
-any order. One ring word can turn uncorrectable at any time, and a power loss
-can come at any time.
+A read is a single lookup, taken at any point between its request and its
+response, so the number of read ports does not matter here. The front end
+commits any page with any free slot and retries every FULL. A slot is free when
+no VALID way, queued commit, retry, undelivered FLUSH or FLUSH without an
+accepted completion refers to it. This lets the front end reuse a slot at the
+same location, which gives the early flush and the double dump of DR-14 in the
+design review. Each page has at most one commit outstanding, a retry included.
+The back end takes descriptors when it likes and completes flushes in any
+order. One ring word can turn uncorrectable at any time, and a power loss can
+come at any time.
 
 There are two start states. In the first the retire probe may run whenever the
 ring is not empty, which covers every threshold, and power may fail. In the
-second the probe is disabled, so only a FULL or a short ring starts it, and
-power does not fail. The second exists for the FULL retries, because a power
-loss would end them on its own.
+second the probe is disabled, so only a FULL or a short ring starts it, power
+does not fail, and the front end sends nothing but the retry while a FULL is
+outstanding. The second exists for DR-27, because a power loss or another
+commit that fills the ring would end the retries by itself.
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +86,12 @@ loss would end them on its own.
    * - Ownership
      - No two ways hold the same page.
    * - Data
-     - A read returns the slot (or miss) that the table held when the read was
-       accepted, or one written by a commit or completion accepted before the
-       read was answered.
+     - A hit returns the slot of the newest committed copy of the page. A miss
+       is allowed only for a page never committed or whose newest copy has
+       been reported programmed on the completion port.
    * - Order
      - At DUMP_END every VALID way has been dumped, and every page that a read
-       answered after the power loss as a VALID hit has been dumped with that
+       found VALID after the power loss has been dumped or flushed with that
        slot. No FLUSH follows a DUMP, no DUMP comes without a power loss, and
        nothing follows DUMP_END. Before the dump, every VALID way has a ring
        entry, or a bad ring word or the sweep flag accounts for it.
@@ -95,21 +99,20 @@ loss would end them on its own.
      - Appended and reserved entries never exceed the ring, and every append
        finds an entry.
    * - Deadlock
-     - From every state with power loss allowed, a state after DUMP_END can be
-       reached, which needs every accepted commit answered. From every state
-       of the second start, a state can be reached with no commit queued and no
-       FULL waiting for a retry.
+     - In the first start state, the end of a dump can be reached from every
+       state after a power loss, which needs every accepted commit answered.
+       In the second, a state with no commit queued and no FULL waiting for a
+       retry can be reached from every state.
 
 The deadlock check is the checker's liveness property, which asks that the goal
 can be reached from every state. It finds traps, but it does not force any
 requester to be fair. Covers confirm that the model reaches FULL, an early
 flush, a double dump, an ERROR descriptor and a dump with a sweep.
 
-The message model leaves out the second read port, which at this level shares
-only the table and multiplied the states by about six, pushing the run past five
-minutes. A four-entry ring ran past five minutes too. It has no second bucket,
-no uncorrectable bucket way, only one bad ring word per run, and no reset. The
-threshold and the FIFO room rule appear only as "the probe may run".
+The message model leaves out a second bucket, uncorrectable bucket ways, more
+than one bad ring word in a run, and resets. The retire requester and the
+completion buffer have one entry each, where the RTL has two. The threshold and
+the FIFO room rule appear only as "the probe may run".
 
 
 Pipeline model
@@ -129,7 +132,7 @@ One bank with one bucket stands for every bank, because banks share no buffer,
 credit or window record, and with one bucket every request collides. The bucket
 contents are reduced to one bit that tells whether a copy includes a marked
 update. Any single write may be the marked one (a rule parameter), and every
-request that decides after it must see the bit set. A request that misses any
+request that decides after it must see the bit set. A request that misses an
 update granted before it therefore sees the bit clear for some choice of mark.
 Whether a commit or retire writes is picked at its decision.
 
@@ -148,7 +151,7 @@ Whether a commit or retire writes is picked at its decision.
      - One decision a cycle on one bank
    * - Ring
      - 4 entries
-     - Short below one free entry
+     - Short when no entry is free
    * - Commit margin
      - 3
      - Free entries needed for ready
@@ -176,13 +179,13 @@ does not fail. STREAM_POWER_LOSS is STREAM with a power loss.
      - A commit is accepted only with a free ring entry, and every append finds
        one (DR-4).
    * - Drain
-     - In STREAM a commit in the skid buffer is always granted in the end. After
-       a power loss the buffer, the window and the pipeline always empty while
-       reads go on (DR-5).
+     - In STREAM a commit in the skid buffer can always still be granted. After
+       a power loss the buffer, the window and the pipeline can always empty
+       while reads go on (DR-5).
 
 The pipeline model leaves out the bucket data, the second bucket (so the row
 compare of forwarding and window is left to the testbench), ECC, the descriptor
-FIFO and its room rule, which the message model has, and BANKS above one.
+FIFO and its room rule, which the message model has, and more than one bank.
 
 
 Results
@@ -199,15 +202,19 @@ Runs on this machine with two threads:
      - Time (s)
      - Result
    * - ``wcu_messages``
-     - 3,918,858
-     - 16,997,899
-     - 105
+     - 4,343,919
+     - 27,581,322
+     - 150
      - Pass
    * - ``wcu_pipeline``
      - 2,571,318
      - 16,094,650
-     - 75
+     - 68
      - Pass
+
+Most of the message model's time goes to the liveness proof. With a ring of
+three entries it ran in 42 s, but one reservation then makes the ring short,
+which starts the probe and hides the case of DR-27, so we kept four.
 
 Each property was shown to fail by running a changed copy of a model once. The
 copies are not kept.
@@ -247,9 +254,16 @@ copies are not kept.
      - Drain (pipeline, STREAM_POWER_LOSS)
      - Buffered updates with a credit to spare stay in the buffer under the
        read stream.
-   * - Probe allowed while a completion is queued
+   * - No commit hold while a completion waits
      - Data (message)
      - See the first finding below.
+   * - Same, with completions issued ahead of probes instead
+     - Data (message)
+     - A probe already in flight for an older ring entry of the same slot
+       flushes the recommitted page, and the old completion then empties it.
+   * - FLUSH empties the way at once
+     - Data (message)
+     - A read misses a page whose FLUSH is still queued (DR-24).
    * - Walk starts before the ring append buffer is empty
      - Order (message)
      - A commit decided just before the power loss is missing from the dump
@@ -268,25 +282,28 @@ copies are not kept.
      - A commit of a FLUSHING page inserts a second copy in the other way.
    * - FULL does not start the probe
      - Deadlock (message, probe disabled)
-     - Two VALID pages fill the bucket, and the third page gets FULL on every
-       retry (DR-27).
+     - The bucket holds two VALID pages, their ring entries do not make the
+       ring short, and the third page gets FULL on every retry (DR-27).
 
 
 Findings
 ========
 
-The first run of the message model failed on data. Commit (A, s0) is flushed,
-so A is FLUSHING with s0. Commit (A, s1) replaces it and is flushed too. The
-back end finishes the first flush, and its completion (A, s0) is accepted but
-waits in the queue. The front end now reuses s0 for A, the commit replaces
-s1, and a probe flushes (A, s0) again. Only then is the waiting completion
-applied. It matches page, slot and FLUSHING, so it empties the way while the
-second flush of s0 is still in the FIFO, and a read of A misses. A completion
-cannot tell two flushes of the same page and slot apart. We resolved it by
-ordering: the retire requester issues every queued completion before any probe
-issued after that completion was accepted, and the front end reuses a slot only
-after the block has accepted its completion. The model blocks probes while a
-completion is queued.
+The message model found that a completion can empty a page that has been
+committed again with the same slot. Commit (A, s1) is flushed, so A is FLUSHING
+with s1. The back end programs it, and the completion (A, s1) is accepted but
+waits. The front end may now reuse s1, and commits (A, s1) again, which returns
+the way to VALID. A probe of the new ring entry flushes it again. Then the
+waiting completion is applied. It matches page, slot and FLUSHING, so it empties
+the way while the second FLUSH is still queued, and a read of A misses. A
+completion cannot tell two flushes of one page and slot apart. Issuing
+completions ahead of later probes is not enough, because a probe of an older
+ring entry with the same slot and way may already be in flight. The model
+passes with this rule: a commit does not decide while a completion waits. In
+the RTL the arbiter grants no commit to a bank while a completion for that bank
+waits in the retire requester, so every completion decides before any commit
+accepted after it. The front end may reuse a slot once the block has accepted
+its completion.
 
 A read answered during the freeze can return a slot that a commit accepted
 before the power loss then replaces, and the dump carries only the newer slot.
@@ -303,7 +320,7 @@ The commit port takes the ring reservation at the transfer, the ring registers
 its room flag from its counters, and the port registers ready from that flag.
 Three transfers can therefore follow one count, so ready needs at least three
 free entries beyond the reservations, and one more for each further register
-on that path. The margin of the RTL is well above this.
+on that path. The RTL's margin of 16 covers this.
 
 While writing the models we also fixed these points, which the testbench
 follows: the slot reuse rule and the one outstanding commit per page given

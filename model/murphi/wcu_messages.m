@@ -171,6 +171,8 @@ begin
   return completion_valid | retire.kind = RELEASE;
 end;
 
+-- descriptor FIFO and ring
+
 procedure push_descriptor(kind: descriptor_kind_t; page: page_t; slot: slot_t);
 begin
   assert fifo_count < FIFO "descriptor FIFO overflow";

@@ -1164,9 +1164,10 @@ module wcu_tb #(
     begin
       bit [31:0] bank_pages [$];
       int count_before = commit_log.size();
+      int first_row = $urandom_range(0, 255);
       request_t request;
       for (int i = 0; i < 7; i++) begin
-        bank_pages.push_back(model.lpn_at($urandom_range(0, 255) << model.bank_bits));
+        bank_pages.push_back(model.lpn_at(((first_row + 37 * i) % 256) << model.bank_bits));
         request.lpn = bank_pages[i];
         request.slot = new_slot();
         request.at = cycle + 4 + i;

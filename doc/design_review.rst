@@ -200,7 +200,7 @@ flow runs are recorded in ``runs/``.
        already answered, then had an update with no place to go.
      - Serious
      - A credit returns at the edge at which the SRAM stores the update, or at
-       edge 6 if nothing is written.
+       edge 7 from the decision register if nothing is written.
      - ``test=drain`` (this sequence), assertion (no update enters a full
        buffer), pipeline model
    * - DR-24
@@ -211,8 +211,10 @@ flow runs are recorded in ``runs/``.
      - Serious
      - The way turns FLUSHING and keeps answering reads. The back end reports
        the page programmed on the new completion port, and the way is emptied
-       only if its slot still matches.
-     - ``test=flush``, message model (reads agree with the dump)
+       only if its slot still matches. A waiting completion holds commits to
+       its bank until it is granted, which the message model showed to be
+       needed once a slot can be reused.
+     - ``test=flush``, message model (reads agree with the dump, data)
    * - DR-25
      - A double error in the ring word at the head. Keeping the head in place
        repeated the ERROR and stopped retirement until the ring filled. Moving

@@ -129,8 +129,8 @@ only with valid. A request accepted at edge 0 is answered in the cycle after
 edge 7, that is seven cycles later, when no other request holds its bank. Bank
 contention here means another request granted to the same bank in the cycle
 this one would be granted, a drain forced on that bank, or, for a commit, no
-free write-buffer credit. Responses of different ports keep no fixed
-order relative to each other.
+free write-buffer credit or a completion for that bank still waiting in the
+block. Responses of different ports keep no fixed order relative to each other.
 
 The block offers descriptors in the order of its descriptor FIFO and holds each
 until ``fd_ready``. Data outputs of all ports read 0 after a core reset until
@@ -257,6 +257,11 @@ empties the way only when the way holds that LPN, is FLUSHING and holds that
 slot. Otherwise it has no effect and nothing reports it. A completion has no
 response.
 
+A slot named by a FLUSH may be given to a new commit only after the block has
+accepted the completion of that FLUSH. A completion cannot tell two flushes of
+one page with the same slot apart, so one sent after the slot was reused could
+empty the newer copy.
+
 
 Order
 =====
@@ -302,7 +307,12 @@ Where requests meet
      - Order free. If the probe is first, FLUSH (A, old slot) goes out and the
        commit returns REPLACED with that slot. If the commit is first, the
        probe finds another slot and drops the entry with no descriptor.
-   * - Commit of A and the completion of A's FLUSH
+   * - Commit of A accepted after the completion of A's FLUSH
+     - The completion takes effect first. If A was still FLUSHING with that
+       slot, the way empties before the commit decides, and the commit finds
+       no copy of A (INSERTED in a bucket with no bad way).
+   * - Commit of A accepted in the same cycle as the completion of A's FLUSH,
+       or before it
      - Order free. If the completion is first, the way empties and the commit
        returns INSERTED. If the commit is first, it returns REPLACED with the
        flushing slot and the completion has no effect.
@@ -377,7 +387,12 @@ on assertion and on release.
    * - Both together
      - Each domain behaves as above, whatever the order of release.
 
-.. to be filled from the RTL: the exact number of clk edges from rst_n rising to the first ready
+We count the first rising ``clk`` edge after ``rst_n`` rises as edge 1. The
+reset synchronizer releases the core at edge 2, the sweep writes its 256 rows,
+and ``rd0_req_ready``, ``rd1_req_ready``, ``cm_req_ready`` and
+``fd_done_ready`` are high from edge 259. The first transfer can therefore
+happen at edge 260. When ``rst_n`` rises within the setup or hold window of
+edge 1, each of these edges may come one later.
 
 Before the sweep ends the block accepts nothing on the core ports, so the first
 request a testbench can send after a core reset is in the first cycle in which
@@ -408,12 +423,18 @@ Power fail
 ==========
 
 ``pwr_fail`` is latched after its synchronizer. The power-loss sequence is
-described in ``doc/spec.rst``. Consider a read accepted after the freeze, once
-all accepted commits have been answered. If it returns a hit with slot s for
+described in ``doc/spec.rst``. Consider a read answered after the response of
+the last commit accepted before the freeze. If it returns a hit with slot s for
 page A, then either the dump carries DUMP (A, s) or FLUSH (A, s) was offered
 before the first DUMP. Every DUMP (A, s) names a page that such a read finds
-with slot s. The dump may name a page more than once. The descriptors leave in
-this order:
+with slot s. The dump may name a page more than once.
+
+A read answered earlier in the freeze need not agree with the dump. It can be
+ordered before a commit that was accepted before the power loss and is still
+waiting, so it returns the old slot while the dump carries only the commit's
+new slot.
+
+The descriptors leave in this order:
 
 1. FLUSH descriptors queued before the freeze, and those of probes in flight.
 2. DUMP and ERROR descriptors of the walk, in ring order.
@@ -458,7 +479,12 @@ this order:
    * - A register reset
      - No effect on the dump.
 
-.. to be filled from the RTL: clk edges from pwr_fail rising to cm_req_ready low
+We count the first rising ``clk`` edge after ``pwr_fail`` rises as edge 1. The
+synchronizer output is set at edge 2, the sequencer freezes at edge 3, and
+``cm_req_ready`` and ``fd_done_ready`` are low from edge 4. Ready was still high
+in the cycle before edge 4, so a commit or completion can be accepted up to and
+including edge 4. When ``pwr_fail`` rises within the setup or hold window of
+edge 1, each of these edges may come one later.
 
 A high pulse shorter than three ``clk`` cycles may or may not start the
 sequence. STATUS[1] reads 1 from the freeze and STATUS[2] from DUMP_END.

@@ -39,7 +39,8 @@ ring or from the hash.
      - XOR fold of the LPN to bank and row
    * - ``wcu_arbiter``
      - Per bank and cycle, one grant or one drain, round robin among the four
-       requesters, plus the credits and the sweep after reset
+       requesters, plus the credits, the commit hold behind waiting
+       completions and the sweep after reset
    * - ``wcu_bank`` (one per bank)
      - Request register in front of the SRAM, six-entry write buffer,
        forwarding to reads
@@ -186,20 +187,38 @@ Write buffers, drain slots and credits
 --------------------------------------
 
 Each bank has a six-entry write buffer. An entry holds a whole bucket (128 bits)
-and its row. It enters at edge 8 and remains in the buffer, visible to forwarding, up to the
-edge where the SRAM stores it. The single-port SRAM cannot read and write in one
-cycle, so the buffer drains only when the arbiter grants it a drain slot. A bank
-gets one whenever it has buffered entries and no request granted that cycle.
-When a bank has buffered entries but no free credit, the arbiter grants no
-request there and drains instead. During the
-power-loss drain, banks with buffered entries drain ahead of reads.
+and its row. It enters at edge 8 and remains in the buffer, visible to
+forwarding, up to the edge where the SRAM stores it. The single-port SRAM cannot
+read and write in one cycle, so the buffer drains only when the arbiter grants
+it a drain slot. A bank gets one whenever it has buffered entries and no request
+granted that cycle. When a bank has buffered entries but no free credit, the
+arbiter grants no request there and drains instead. During the power-loss
+drain, banks with buffered entries drain ahead of reads.
+
+The bank request register holds the row, the read and write enables and a
+one-hot select of the entry being drained, not a copy of the entry's data. The
+SRAM write data come straight from the entry through that select. This saves
+about 120 flops per bank, and it is safe because the entry stays unchanged in
+the buffer until the SRAM has written it.
+
+A read takes the newest buffered copy of its row in place of the SRAM word. We
+make the forwarding compare a cycle early, between edges 2 and 3, on the buffer
+as it will be at the SRAM edge (edge 3). An update that enters the buffer at
+that edge is included, and an entry that it supersedes is left out. No entry
+leaves the buffer at that edge, because the SRAM reads then. The compare result
+is registered one-hot at edge 3, so only an AND-OR select lies between
+``rd_out`` and the crossbar on the way to edge 4.
 
 Credits guard the buffer. A bank has six, one per entry. A commit or retire-path
-request that may write takes a credit of its bank at grant. The credit returns
-when the SRAM stores that update from the buffer, or at edge 6 if the decision
-leaves the bucket unchanged. Reads take no credit. Since a credit is
-held from grant until the SRAM write, the updates in flight and in the buffer
-cannot outnumber the entries.
+request that may write takes a credit of its bank at grant, and reads take none.
+The credit returns at the edge where the SRAM stores that update from the
+buffer. A decision that leaves the bucket unchanged returns its credit at
+edge 7, from the edge-6 decision register, and not at edge 6 from the decision
+logic itself. This keeps the output of the one-cycle decision loop off the long
+wire to the arbiter in the west zone. The credit is held one cycle longer than
+needed, which costs only throughput. Since a credit is held from grant until
+the SRAM write, the updates in flight and in the buffer cannot outnumber the
+entries.
 
 For example, six commits granted to bank 0 in cycles 0 to 5 take all six
 credits. If reads to bank 0 then arrive every cycle, the buffer fills from cycle
@@ -248,12 +267,18 @@ row, way) at the tail of the ring, and the flush and the dump follow the ring.
 Each accepted commit reserves one ring entry at acceptance. The decision turns
 the reservation into an appended entry or, for FULL and ERROR, releases it. The
 commit port's ready is low while the free entries (4,096 less the appended and
-the reserved) do not cover a fixed margin. The margin counts the two skid-buffer
-entries and the commits that can be accepted between the cycle the room is
-computed and the cycle ready falls. This keeps an append from ever finding the
-ring full (DR-4).
+the reserved) do not cover a fixed margin of 16. This keeps an append from ever
+finding the ring full (DR-4).
 
-.. to be filled from the RTL: the commit margin of wcu_ring
+The reservation is taken at the port transfer, so the commits waiting in the
+skid buffer already hold their entries. The margin only has to cover the
+registers between the count and the port. The ring registers its room flag from
+its counters, and the port buffer registers ready from that flag. A count taken
+after edge *t* therefore reaches ready only after edge *t*\+2, and transfers at
+edges *t*\+1, *t*\+2 and *t*\+3 can all follow it. At least three free entries
+are needed, and the pipeline model fails with two. Each further register on the
+path, such as a reserve pulse that reaches the ring a cycle late, adds one. We
+use 16, which leaves 13 entries for such changes and costs 0.4% of the ring.
 
 The ring is "short" when fewer than 64 entries are free, and a short ring runs
 the retire probe whatever the control registers say.
@@ -285,8 +310,11 @@ flight. A probe pops the head and reads the bucket at (bank, row).
 No entry is discarded without a descriptor unless it is proven stale. Advancing
 the head after an ERROR keeps the ring moving, and the sweep before DUMP_END makes
 up for the lost ring word if power fails later. A page whose ring word was lost
-stays VALID with no ring entry, so it is flushed only by such a dump or lost at
-the next core reset. Software sees this in the sticky bit.
+stays VALID with no ring entry. It is never flushed, and its way stays taken,
+until the page is committed again and REPLACED appends a new entry. Until then
+only the dump sweep finds it. Two such pages in one bucket leave the bucket
+FULL for every other page, and no retry succeeds, so software has to act on the
+sticky ring error bit (STATUS[4]).
 
 Flush completion
 ----------------
@@ -299,6 +327,31 @@ holds the LPN, is FLUSHING and holds that slot, the way becomes empty. Otherwise
 nothing changes, which covers a page that was committed again after its FLUSH.
 A commit of a FLUSHING page replaces it as usual and the way returns to VALID
 with the new slot.
+
+The retire requester issues a queued completion ahead of any ring probe. In
+addition, the arbiter grants no commit to a bank while a completion for that
+bank waits in the completion queue or in the requester's request queue. The
+requester passes the banks of those completions to the arbiter as a registered
+mask with one bit per bank. One bit per bank is enough, because a bucket lies
+in exactly one bank.
+
+The hold is needed because a completion (lpn, slot) cannot tell two flushes of
+the same page and slot apart. Say page A is FLUSHING with slot s1, the back end
+has programmed it and its completion (A, s1) has been accepted but still waits.
+The front end may now reuse s1 and commit (A, s1) again, which returns the way to
+VALID. A probe then flushes it again, either the probe of the new ring entry or
+one already in flight for an older entry with the same slot and way. If the old
+completion were applied only now, it would match A, s1 and FLUSHING and empty
+the way while the new copy is still only in DRAM, and reads of A would miss.
+Issuing completions ahead of probes does not help against the probe already in
+flight. With the hold, every completion decides before any commit accepted after
+it, so it finds the old FLUSHING copy or nothing.
+
+The mask is registered from the queue contents. A completion accepted at edge
+*t* therefore blocks commit grants to its bank from edge *t*\+2, the earliest
+grant of a commit accepted after it, up to and including the edge after its own
+grant. Commits accepted earlier may be held too, which is harmless. The hold
+relies on the front end's slot reuse rule in ``doc/interface.rst``.
 
 
 Power-loss sequence
@@ -326,8 +379,13 @@ in five steps.
    next core reset.
 
 Reads are served throughout. The table does not change after the drain, so a
-read during the dump returns what the dump writes out. A core reset during the
-dump ends it with no DUMP_END.
+read during the dump returns what the dump writes out. During the freeze the
+commits accepted before the power loss still decide, so a read answered before
+the last of their responses may return a slot that one of them then replaces.
+The read is ordered before that commit, and the dump carries only the newer
+slot. Only reads answered after the last commit response have to agree with the
+dump, as ``doc/interface.rst`` states. A core reset during the dump ends it with
+no DUMP_END.
 
 
 Error correction
@@ -335,9 +393,61 @@ Error correction
 
 Both codes are Hsiao codes, whose check-matrix columns all have odd weight. A
 zero syndrome means clean, an odd-weight syndrome that matches a column is
-corrected, and any other syndrome is uncorrectable.
+corrected, and any other syndrome is uncorrectable. The syndrome is the stored
+check bits XOR the check bits recomputed from the stored data.
 
-.. to be filled from the RTL: the two check matrices, as wcu_bucket_correct and wcu_ring implement them
+Bucket code
+-----------
+
+Data bit *i* of an entry (bits [55:0]) has as its column the *i*-th byte of
+weight three in increasing order, and check bit *j* (entry bit 56 + *j*) has the
+column 1 << *j*. There are exactly 56 bytes of weight three, so every one is
+used. Check bit *j* is the XOR of the data bits whose column has bit *j* set.
+The columns in hex:
+
+=========  ====  ====  ====  ====  ====  ====  ====
+Data bits  +0    +1    +2    +3    +4    +5    +6
+=========  ====  ====  ====  ====  ====  ====  ====
+0-6        07    0B    0D    0E    13    15    16
+7-13       19    1A    1C    23    25    26    29
+14-20      2A    2C    31    32    34    38    43
+21-27      45    46    49    4A    4C    51    52
+28-34      54    58    61    62    64    68    70
+35-41      83    85    86    89    8A    8C    91
+42-48      92    94    98    A1    A2    A4    A8
+49-55      B0    C1    C2    C4    C8    D0    E0
+=========  ====  ====  ====  ====  ====  ====  ====
+
+For example, an entry with only ``lpn[0]`` set has check bits 8'h07, and one
+with only ``state[0]`` (bit 52) set has 8'hC4. A syndrome of weight one is an
+error in a check bit, and the data are used as stored. Every weight-three
+syndrome names a data bit, which is flipped. Syndromes of weight 2, 4, 5, 6, 7
+and 8 are uncorrectable.
+
+Ring code
+---------
+
+Each data bit of the ring word (bits [31:0]) has a column of weight three, and
+each check bit is the XOR of the data bits selected by its mask below. Each
+mask covers 13 or 14 bits. Bit 0 of a mask is data bit 0.
+
+=========  ==========  =============
+Check bit  Word bit    Data mask
+=========  ==========  =============
+0          32          32'h00001fff
+1          33          32'h007fe007
+2          34          32'h1f81e078
+3          35          32'h638e2389
+4          36          32'hacb24c92
+5          37          32'hd5549524
+6          38          32'hfa691a40
+=========  ==========  =============
+
+Data bit 0 therefore has the column 7'h0B, and a word with only ``slot[0]`` set
+has check bits 7'h0B. The check bits have the columns 1 << *j* as in the bucket
+code. Of the 35 seven-bit values of weight three, 32 are columns, and a
+syndrome equal to one of the other three (7'h07, 7'h38 and 7'h43) is
+uncorrectable, as is any syndrome of weight 2, 4, 5, 6 or 7.
 
 Both ways of a bucket are decoded on each of the four paths at edge 5. A corrected way
 is used corrected, and an update writes it back with fresh check bits. An
@@ -698,7 +808,21 @@ hold each probe from its grant until its descriptor is counted out of the FIFO
 again. That is the six edges from grant to result plus the cycles in which a
 freed place reaches the check before a probe (DR-19).
 
-.. to be filled from the RTL: descriptor FIFO depth and completion queue depth
+The FIFO has 16 entries behind one output register that drives the ``fd_*``
+pins. A probe is issued only while the descriptors in the FIFO and the output
+register, plus the probes issued and not yet answered, number fewer than 16,
+so the FIFO cannot overflow. With ``fd_ready`` high a place is taken when the
+probe enters the request queue (edge *e*). At best it is granted at *e*\+1,
+answers at *e*\+7, enters the FIFO at *e*\+8, reaches the output register at
+*e*\+9 and is taken at *e*\+10. The next probe sees the free place in the
+following cycle, so a place is reused every 11 cycles, and 11 places sustain a
+probe per cycle. The five further places keep probes issuing while some grants
+wait for a busy bank.
+
+Flush completions wait in a two-entry completion queue, and from there share
+the retire requester's two-entry request queue with the probes.
+``fd_done_ready`` is registered. It is low after an edge at which the
+completion queue holds two completions, and from the freeze on.
 
 Throughput
 ----------
@@ -715,6 +839,8 @@ Write-buffer entries      8 banks     4 banks
 ========================  ==========  ==========
 
 The testbench measures the figure from the GRANTS counter in its workload run.
+The hold of commits behind waiting completions (see flush completion) lowered
+it from 3.163 to 3.136 with eight banks and from 2.178 to 2.148 with four.
 
 Power
 -----
@@ -756,4 +882,23 @@ freedom from deadlock. What each leaves out, what had to be decided while
 writing them and the counterexamples they gave are in ``doc/models.rst``, and
 each counterexample becomes a directed case of the testbench.
 
-.. to be filled from the RTL: findings of the model runs that changed this document
+Findings
+--------
+
+The model runs changed this document in these places:
+
+* A waiting flush completion could empty a page that the front end had
+  committed again with the same slot and a probe had flushed again. Completions
+  now go ahead of probes, and commits to the completion's bank are held until
+  it is granted (flush completion). Completions ahead of probes alone failed,
+  because of a probe already in flight.
+* The front end may reuse a slot only after the block has accepted the
+  completion of its FLUSH (``doc/interface.rst``).
+* A read answered during the freeze, before the last commit response, may
+  return a slot that a commit accepted before the power loss later replaces.
+  Only reads after that response must agree with the dump (power-loss
+  sequence).
+* A page whose ring word was lost stays VALID with no ring entry until it is
+  committed again, and two such pages in one bucket keep it FULL (retire probe).
+* The commit margin has to be at least three, and we use 16 (commits and the
+  ring).

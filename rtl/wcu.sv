@@ -193,6 +193,7 @@ module wcu #(
   logic [1:0][127:0]         write_data;
   logic [1:0]                return_valid;
   logic [1:0][BANK_BITS-1:0] return_bank;
+  logic [BANKS-1:0]          release_banks;
   logic [BANKS-1:0]          command_read;
   logic [BANKS-1:0]          command_drain;
   logic                      command_sweep;
@@ -210,6 +211,7 @@ module wcu #(
     .request_credit (request_credit),
     .request_bank   (request_bank),
     .request_row    (request_row),
+    .release_banks  (release_banks),
     .grant          (grant),
     .insert_valid   (write_valid),
     .insert_bank    (write_bank),
@@ -562,6 +564,7 @@ module wcu #(
     .rt_slot         (rt_slot),
     .rt_way          (rt_way),
     .rt_grant        (grant[3]),
+    .release_banks   (release_banks),
     .res_valid       (result_valid),
     .res_op          (result_op),
     .res_kind        (result_kind),

@@ -3,7 +3,8 @@
 // from its own pointer, or gives its write buffer a drain slot when no request
 // is granted to it. Commit and writing retire requests need a credit of the
 // bank. A bank whose buffer holds entries with no credit left, or any bank with
-// entries during the power-loss drain, drains instead of granting.
+// entries during the power-loss drain, drains instead of granting. Commits are
+// also held off a bank while a flush completion for it waits to be granted.
 module wcu_arbiter #(
   parameter  int BANKS          = 8,
   parameter  int BUFFER_ENTRIES = 6,
@@ -17,6 +18,7 @@ module wcu_arbiter #(
   input  logic [3:0]                   request_credit,
   input  logic [3:0][BANK_BITS-1:0]    request_bank,
   input  logic [3:0][7:0]              request_row,
+  input  logic [BANKS-1:0]             release_banks,
   output logic [3:0]                   grant,
 
   input  logic [1:0]                   insert_valid,
@@ -51,6 +53,7 @@ module wcu_arbiter #(
     logic                  credit_free;
     logic                  has_pending;
     logic                  hold;
+    logic [3:0]            blocked;
     logic [3:0]            eligible;
     logic [3:0]            winner;
     logic                  credit_taken;
@@ -62,8 +65,17 @@ module wcu_arbiter #(
     assign has_pending = pending != '0;
     assign hold = ~sweep_done | (has_pending & (~credit_free | drain_priority));
 
+    // Commit hold behind a waiting completion
+    // The front end may commit a page again with the slot that it has just
+    // seen completed. If that commit decided first and a later probe flushed
+    // the page again, the old completion would match the new FLUSHING copy and
+    // empty the way while the data are still only in DRAM. So no commit is
+    // granted to the completion's bank until the completion itself is granted.
+    // A bucket lies in exactly one bank, so the other banks need no hold.
+    assign blocked = {1'b0, release_banks[b], 2'b00};
+
     for (genvar r = 0; r < 4; r++) begin : g_requester
-      assign eligible[r] = request_valid[r] & (request_bank[r] == BANK_BITS'(b)) & (~request_credit[r] | credit_free) & ~hold;
+      assign eligible[r] = request_valid[r] & (request_bank[r] == BANK_BITS'(b)) & (~request_credit[r] | credit_free) & ~hold & ~blocked[r];
     end
 
     always_comb begin

@@ -5,6 +5,8 @@
 // two-entry request queue. Results come back in grant order and become FLUSH,
 // DUMP or ERROR descriptors, and we take a probe only while the FIFO has room
 // for every descriptor that the requests not yet answered may still produce.
+// The banks of completions not yet granted go to the arbiter, which holds
+// commits off those banks.
 module wcu_retire #(
   parameter  int BANKS     = 8,
   localparam int BANK_BITS = $clog2(BANKS)
@@ -53,6 +55,7 @@ module wcu_retire #(
   output logic [19:0]          rt_slot,
   output logic                 rt_way,
   input  logic                 rt_grant,
+  output logic [BANKS-1:0]     release_banks,
 
   input  logic                 res_valid,
   input  logic [1:0]           res_op,
@@ -101,6 +104,8 @@ module wcu_retire #(
   // Completion buffer
   logic [31:0]          done_lpn_entry [2];
   logic [19:0]          done_slot_entry [2];
+  logic [BANK_BITS-1:0] done_bank_entry [2];
+  logic [7:0]           done_row_entry [2];
   logic                 done_write;
   logic                 done_read;
   logic [1:0]           done_count;
@@ -152,20 +157,22 @@ module wcu_retire #(
       stored_slot <= fd_done_slot;
     end
 
+    wcu_hash #(
+      .BANKS (BANKS)
+    ) u_hash (
+      .lpn  (stored_lpn),
+      .bank (done_bank_entry[i]),
+      .row  (done_row_entry[i])
+    );
+
     assign done_lpn_entry[i] = stored_lpn;
     assign done_slot_entry[i] = stored_slot;
   end
 
   assign done_lpn = done_lpn_entry[done_read];
   assign done_slot = done_slot_entry[done_read];
-
-  wcu_hash #(
-    .BANKS (BANKS)
-  ) u_hash (
-    .lpn  (done_lpn),
-    .bank (done_bank),
-    .row  (done_row)
-  );
+  assign done_bank = done_bank_entry[done_read];
+  assign done_row = done_row_entry[done_read];
 
   // Descriptor credit
   logic [4:0] pending;
@@ -306,6 +313,38 @@ module wcu_retire #(
 
   always_ff @(posedge next_clk) begin
     next_request <= new_request;
+  end
+
+  // Banks with a completion not yet granted
+  // Both buffer entries are hashed, so a completion queued behind another one
+  // also holds its bank.
+  logic [1:0]       done_held;
+  logic [BANKS-1:0] release_waiting;
+
+  assign done_held[0] = done_count[1] | ((done_count != 2'd0) & ~done_read);
+  assign done_held[1] = done_count[1] | ((done_count != 2'd0) & done_read);
+
+  always_comb begin
+    release_waiting = '0;
+    for (int i = 0; i < 2; i++) begin
+      if (done_held[i]) begin
+        release_waiting[done_bank_entry[i]] = 1'b1;
+      end
+    end
+    if (out_valid && out_request.op == OP_RELEASE) begin
+      release_waiting[out_request.bank] = 1'b1;
+    end
+    if (next_valid && next_request.op == OP_RELEASE) begin
+      release_waiting[next_request.bank] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_banks <= '0;
+    end else begin
+      release_banks <= release_waiting;
+    end
   end
 
   assign rt_valid = out_valid;

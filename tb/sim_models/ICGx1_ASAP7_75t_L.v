@@ -1,4 +1,4 @@
-// Behavioural model of the integrated clock gate: the enable is latched while the clock is low.
+// Behavioural model of the integrated clock gate, whose enable latch is open while the clock is low.
 module ICGx1_ASAP7_75t_L (
   output GCLK,
   input CLK,

@@ -1,0 +1,296 @@
+# wcu placement: scan flops, global placement, chains, repair, legalization
+
+foreach lef [list $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+suppress_message STA 1212
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(PDN_ODB)
+
+# Constraints
+# A constraint that matches nothing stops the flow.
+utl::redirectStringBegin
+read_sdc $::env(FUNC_SDC)
+set sdc_messages [utl::redirectStringEnd]
+puts -nonewline $sdc_messages
+if {[regexp {not found} $sdc_messages]} {
+  error "the SDC names objects that do not exist"
+}
+
+# Sign-off holds scan_en low in this mode. The flow leaves it free, so that
+# repair buffers its fanout and the shift paths are timed.
+unset_case_analysis [get_ports scan_en]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+
+# Scan flops
+# scan_replace crashes on this platform, so each marked flop is rebuilt as the
+# SDFH of the same drive under the same name. Both have QN only, so the data
+# path is unchanged. Synchronizers carry no mark and stay plain.
+set scan_en [[$block findBTerm scan_en] getNet]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[odb::dbIntProperty_find $inst scan] eq "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  set plain [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $plain -> drive flavour]} {
+    error "no scan twin for $name ($plain)"
+  }
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  dict for {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SE] connect $scan_en
+  odb::dbIntProperty_create $scan scan 1
+  odb::dbIntProperty_create $scan padding 1
+  lappend scan_flops $scan
+}
+puts "scan flops: [llength $scan_flops]"
+
+# Supplies
+# Every supply pin must reach the grid.
+global_connect
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "[llength $floating] supply pins are unconnected: [lrange $floating 0 4]"
+}
+
+# Padding
+set padded 0
+foreach inst [$block getInsts] {
+  if {[odb::dbIntProperty_find $inst padding] ne "NULL"} {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
+  }
+}
+puts "padded instances: $padded"
+
+# Global placement
+repair_tie_fanout -separation 1 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+# The global placer can only pad every cell, so it spreads with one site on
+# each side of all of them. Legalization keeps the padding set per instance.
+set density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+# Scan chains
+# Chains are stitched by location after global placement. Register-clock
+# flops get chains of their own. The core flops are cut into vertical
+# stripes of equal count, one chain each, which climbs the west half of its
+# stripe and comes back down the east half, so both ends sit near the south
+# edge where scan_in and scan_out are. A chain never ends on a synchronizer,
+# because synchronizers are not on chains.
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc clock_root {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    return "undriven"
+  }
+  set inst [$driver getInst]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    set clock [$inst findITerm A]
+  }
+  if {$clock eq "NULL"} {
+    return [[$inst getMaster] getName]
+  }
+  return [clock_root [$clock getNet]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc chain_order {flops} {
+  set sorted [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set west [lsort -integer -index 2 [lrange $sorted 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 2 [lrange $sorted $half end]]
+  return [lmap item [concat $west $east] {lindex $item 0}]
+}
+
+proc stripes {flops count} {
+  set sorted [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+  set result {}
+  set total [llength $sorted]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * $total / $count}]
+    set last [expr {($i + 1) * $total / $count - 1}]
+    lappend result [lmap item [lrange $sorted $first $last] {lindex $item 0}]
+  }
+  return $result
+}
+
+set chain_count 20
+set chain_limit 800
+set core_flops {}
+set reg_flops {}
+foreach inst $scan_flops {
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq "clk_reg"} {
+    lappend reg_flops $inst
+  } elseif {$root eq "clk"} {
+    lappend core_flops $inst
+  } else {
+    error "a scan flop is clocked from $root, not from a clock port"
+  }
+}
+set reg_chains [expr {max(1, ([llength $reg_flops] + $chain_limit - 1) / $chain_limit)}]
+set core_chains [expr {$chain_count - $reg_chains}]
+set chains [concat [stripes $reg_flops $reg_chains] [stripes $core_flops $core_chains]]
+
+set index 0
+foreach members $chains {
+  if {[llength $members] > $chain_limit} {
+    error "chain $index holds [llength $members] flops, over $chain_limit"
+  }
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst [chain_order $members] {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # scan_out is tied low in the RTL, so its tie cell goes once the port is rewired
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  foreach iterm [$tied getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+    odb::dbNet_destroy $tied
+  }
+  puts [format "chain %2d: %4d flops" $index [llength $members]]
+  incr index
+}
+
+# Repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Back to sign-off's view of this mode for the checks and reports
+set_case_analysis 0 [get_ports scan_en]
+
+# Unconstrained endpoints stop the flow. The synchronizers' first stages are
+# bounded by set_max_delay alone, which check_setup does not count, so their
+# inputs are set aside.
+set bounded {}
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    lappend bounded "[string map {\\ {}} [$inst getName]]/D"
+  }
+}
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_report [utl::redirectStringEnd]
+set problems {}
+set section ""
+foreach line [split $setup_report "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
+    set section unconstrained
+  } elseif {![string match " *" $line]} {
+    set section other
+    lappend problems $line
+  } elseif {$section ne "unconstrained" || [string trim $line] ni $bounded} {
+    lappend problems $line
+  }
+}
+set report [open $reports/place_check_setup.rpt w]
+puts -nonewline $report $setup_report
+close $report
+if {[llength $problems] > 0} {
+  puts [join $problems "\n"]
+  error "check_setup found problems, see $reports/place_check_setup.rpt"
+}
+puts "check_setup: clean apart from the synchronizer inputs under set_max_delay"
+
+# Timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max > $reports/place_wns.rpt
+report_tns > $reports/place_tns.rpt
+report_worst_slack -min > $reports/place_hold.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/place_ends.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area
+report_worst_slack -max
+report_tns
+
+# Vt mix
+set counts {L 0 SL 0}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr counts $flavour
+  }
+}
+puts [format "SLVT cells: %d of %d (%.1f%%)" [dict get $counts SL] \
+  [expr {[dict get $counts L] + [dict get $counts SL]}] \
+  [expr {100.0 * [dict get $counts SL] / ([dict get $counts L] + [dict get $counts SL])}]]
+
+write_db $::env(PLACED_ODB)
+
+# First global route
+# Only for the congestion map, which sizes the middle band and the channels.
+# The routed guides are not kept.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/groute_wns.rpt
+report_tns > $reports/groute_tns.rpt
+
+# Pictures
+set pictures {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Detailed view" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -width 500 $reports/place.png
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -width 500 $reports/congestion.png
+}
+gui::show $pictures false

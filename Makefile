@@ -3,7 +3,7 @@
 BUILD_DIR ?= build/wcu
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad early bench bench4 model ci
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad early bench bench4 model reset-x reset-x-bad ci
 
 all: place
 
@@ -24,6 +24,19 @@ bench4:
 model:
 	scripts/run_models.sh
 
+# Four-state reset simulation of the RTL
+reset-x:
+	scripts/reset_x_check.sh
+
+# A ready flop without its reset must fail the check, on a request ready output.
+reset-x-bad:
+	@mkdir -p build/reset_x_bad
+	@if BUILD_DIR=build/reset_x_bad scripts/reset_x_check.sh --bad tests/cases/reset_x_unreset_ready.sed > build/reset_x_bad/check.log 2>&1; then \
+	  echo "reset-x passed a ready flop without reset"; exit 1; \
+	fi
+	@grep "^RESET_X ERROR .*_req_ready is X" build/reset_x_bad/check.log
+	@echo "reset-x failed on the ready flop without reset, as it must"
+
 # Floorplan and scan targets on the placed database
 check-floorplan: $(BUILD_DIR)/placed.odb
 	$(CHECK_RUN)
@@ -42,5 +55,5 @@ early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/wcu.toml --early $< --out $(BUILD_DIR)/signoff/early
 
 # Landing checks
-ci: check-floorplan early
-	signoff run signoff/wcu.toml --only lock,design,bench --out build/signoff/ci
+ci: reset-x reset-x-bad check-floorplan check-floorplan-bad early
+	signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -13,8 +13,6 @@ The last column names what fails without the fix. Testbench runs are given by
 their ``+test`` argument, the models are described in ``doc/models.rst``, and
 flow runs are recorded in ``runs/``.
 
-.. to be filled from the RTL: confirm every run name below against the testbench
-
 .. list-table::
    :header-rows: 1
    :widths: 6 36 8 28 22
@@ -33,8 +31,9 @@ flow runs are recorded in ``runs/``.
      - The window is checked at edge 6 by all four paths. It holds four cycles
        of decisions, the previous cycle's included, and the newest matching
        record by grant cycle wins.
-     - ``test=order`` (read 1 to 8 cycles after a commit), pipeline model
-       (order)
+     - ``test=order`` (read 1 to 8 cycles after a commit, commit 0 to 20
+       cycles after a probe of the bucket, reads in every cycle around a
+       completion), pipeline model (order)
    * - DR-2
      - The stage table left out the edge at which the SRAM takes its address, so
        reads needed eight cycles with nothing to spare. A buffered update was
@@ -44,7 +43,8 @@ flow runs are recorded in ``runs/``.
      - Stages are counted by edge, and SRAM data pass forwarding and the
        crossbar into the edge-4 register directly, so reads take seven cycles. A
        buffer entry is kept, and compared, until its SRAM write.
-     - ``test=order`` (latency, read beside a drain), pipeline model (order)
+     - ``test=order`` (latency, reads and commits beside forced drains),
+       pipeline model (order)
    * - DR-3
      - With four-entry write buffers and credits held until the drain, the model
        reached only 2.98 to 3.09 bank requests per cycle with eight banks, too
@@ -73,8 +73,9 @@ flow runs are recorded in ``runs/``.
      - The arbiter hands out drain slots and forces one when a bank has buffered
        entries and no credit left. During the power-loss drain, drains win over
        reads.
-     - ``test=drain``, ``test=power_fail`` under a read stream, pipeline model
-       (deadlock)
+     - ``test=order`` (commits to one bank under reads on both ports),
+       ``test=power_fail`` (commits waiting behind such reads at the power
+       fail), pipeline model (drain)
    * - DR-6
      - A double error in way 1, then a commit that replaces the page in way 0.
        The update encoded way 1's raw bits afresh, so way 1 later decoded clean
@@ -145,12 +146,14 @@ flow runs are recorded in ``runs/``.
      - Lesser
      - Both outcomes are specified in ``doc/interface.rst``, and neither loses a
        page.
-     - Message model (no live page missing from the dump), ``test=slot_reuse``
+     - Message model (no live page missing from the dump), ``test=order``
+       (slot reused by one page, flushed once and dumped twice)
    * - DR-15
      - The drain ahead of the dump did not include the ring's append buffer.
      - Lesser
      - The append buffer is drained too.
-     - ``test=power_fail``, pipeline model
+     - ``test=power_fail`` (commits accepted up to the freeze edge), pipeline
+       model
    * - DR-16
      - The kit's SRAM model puts X on ``rd_out`` in cycles with ``ce_in`` low.
      - Lesser
@@ -160,8 +163,8 @@ flow runs are recorded in ``runs/``.
      - With the threshold at 0 the probe would run on an empty ring.
      - Lesser
      - An empty ring blocks the probe.
-     - ``test=axi`` (threshold 0, no descriptor), assertion (no probe on an
-       empty ring)
+     - ``test=order`` (threshold 0 on an empty ring, no descriptor and the
+       count stays 0)
    * - DR-18
      - The first chain plan, 16 chains of 900 flops, left only 10% margin.
      - Lesser
@@ -172,7 +175,8 @@ flow runs are recorded in ``runs/``.
        latency plus the ``fd_ready`` round trip.
      - Lesser
      - The depth rule is in ``doc/spec.rst``.
-     - ``test=workload``, assertion (FIFO never overflows)
+     - ``test=workload``, ``test=ring_full`` (descriptor FIFO full while
+       ``fd_ready`` is low)
    * - DR-20
      - At the fast corner about 1,200 SRAM input pins need roughly 25 ps of
        added hold delay.
@@ -201,8 +205,7 @@ flow runs are recorded in ``runs/``.
      - Serious
      - A credit returns at the edge at which the SRAM stores the update, or at
        edge 7 from the decision register if nothing is written.
-     - ``test=drain`` (this sequence), assertion (no update enters a full
-       buffer), pipeline model
+     - ``test=order`` (this sequence), pipeline model
    * - DR-24
      - The retire removed page A's entry as soon as it queued FLUSH (A, 5), and
        the back end held ``fd_ready`` low. Reads of A then missed and the host
@@ -214,7 +217,9 @@ flow runs are recorded in ``runs/``.
        only if its slot still matches. A waiting completion holds commits to
        its bank until it is granted, which the message model showed to be
        needed once a slot can be reused.
-     - ``test=flush``, message model (reads agree with the dump, data)
+     - ``test=order`` (reads of FLUSHING pages, a completion held behind
+       reads of its bank and the slot committed again), message model (reads
+       agree with the dump, data)
    * - DR-25
      - A double error in the ring word at the head. Keeping the head in place
        repeated the ERROR and stopped retirement until the ring filled. Moving
@@ -246,7 +251,8 @@ flow runs are recorded in ``runs/``.
      - A FULL keeps the retire probe running, regardless of the enable bit and
        threshold, until all ring entries that existed at the FULL have been
        probed. The front end is expected to retry FULL.
-     - ``test=full_retry``, message model (deadlock)
+     - ``test=ring_full`` (FULL with the retire disabled, also right behind
+       the commit that filled the bucket), message model (deadlock)
    * - DR-28
      - With only ``rst_n`` held low, a write that armed an injection was
        accepted and answered OKAY, but the core's arm was in reset and no error

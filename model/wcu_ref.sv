@@ -360,11 +360,12 @@ package wcu_ref;
           bit [19:0] got_old;
           int got_way;
           trial.pending.delete();
+          // A completion accepted before the commit decides ahead of it, since commits wait behind it
           foreach (usable[u]) begin
             if (mask[u]) begin
               apply_free(trial, usable[u]);
               trial.applied.push_back(usable[u]);
-            end else if (frees[usable[u]].evidence <= accepted) begin
+            end else if (frees[usable[u]].evidence <= accepted || frees[usable[u]].accepted < accepted) begin
               skip = 1;
             end else begin
               trial.pending.push_back(usable[u]);

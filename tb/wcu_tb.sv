@@ -200,6 +200,7 @@ module wcu_tb #(
   int done_delay_max = 8;
   request_t done_queue [$];
   bit done_taken = 0;
+  request_t done_log [$];
   descriptor_t descriptor_log [$];
 
   // Page pools for random traffic
@@ -439,8 +440,13 @@ module wcu_tb #(
 
     // Completions
     if (fd_done_valid && fd_done_ready) begin
+      request_t done;
       done_taken = 1;
       count_done++;
+      done.lpn = fd_done_lpn;
+      done.slot = fd_done_slot;
+      done.at = cycle;
+      done_log.push_back(done);
       last_descriptor_cycle = cycle;
       if (trace_page_set && fd_done_lpn == trace_page) $display("%0d completion %h %h", cycle, fd_done_lpn, fd_done_slot);
       model.free_accept(fd_done_lpn, fd_done_slot, cycle);
@@ -903,14 +909,30 @@ module wcu_tb #(
   endtask
 
   // Power fail and the dump; reads keep running throughout
-  task automatic power_fail_dump(input int pulse = 0, input int limit = 30000, input int hold = 0);
-    int guard = 0;
-    expect_register(REG_STATUS, 32'h7, 32'h1, "status before the power fail");
-    if (hold > 0) fd_ready_percent = 0;
+  task automatic raise_power_fail();
     @(negedge clk);
     pwr_fail = 1'b1;
     model.power_fail();
     freeze_from = cycle + FREEZE_EDGES;
+  endtask
+
+  task automatic finish_dump(input int limit);
+    int guard = 0;
+    while (!dump_closed) begin
+      @(negedge clk);
+      guard++;
+      if (guard > limit) fail($sformatf("no DUMP_END %0d cycles after the power fail", limit));
+    end
+    commit_rate = 0;
+    withdrawn = 1;
+    cycles(20);
+    expect_register(REG_STATUS, 32'h7, 32'h7, "status after the dump");
+  endtask
+
+  task automatic power_fail_dump(input int pulse = 0, input int limit = 30000, input int hold = 0);
+    expect_register(REG_STATUS, 32'h7, 32'h1, "status before the power fail");
+    if (hold > 0) fd_ready_percent = 0;
+    raise_power_fail();
     if (pulse > 0) begin
       repeat (pulse) @(negedge clk);
       pwr_fail = 1'b0;
@@ -922,15 +944,7 @@ module wcu_tb #(
       expect_register(REG_STATUS, 32'h7, 32'h3, "status while the back end holds the dump");
       fd_ready_percent = 100;
     end
-    while (!dump_closed) begin
-      @(negedge clk);
-      guard++;
-      if (guard > limit) fail($sformatf("no DUMP_END %0d cycles after the power fail", limit));
-    end
-    commit_rate = 0;
-    withdrawn = 1;
-    cycles(20);
-    expect_register(REG_STATUS, 32'h7, 32'h7, "status after the dump");
+    finish_dump(limit);
   endtask
 
   // Read back every page the model knows, on both ports
@@ -1088,6 +1102,7 @@ module wcu_tb #(
     bit [31:0] pages [$];
     bit [19:0] slot;
     bit [19:0] slot_next;
+    bit [19:0] slot_other;
     bit [31:0] value;
     bit [31:0] grants_start;
     int loc;
@@ -1178,11 +1193,32 @@ module wcu_tb #(
       read_rate = '{100, 100};
       while (commit_log.size() < count_before + 7) @(negedge clk);
       cycles(200);
+
+      // The same pages again, cycling through four to seven of them. A commit that takes the last credit
+      // forces a drain in the next cycle, whose SRAM write lands one edge after the commit's SRAM read, and
+      // sooner or later that drain carries the commit's own row.
+      count_before = commit_log.size();
+      for (int period = 4; period <= 7; period++) begin
+        for (int i = 0; i < 3 * period; i++) begin
+          request.lpn = bank_pages[i % period];
+          request.slot = new_slot();
+          request.at = 0;
+          commit_queue.push_back(request);
+        end
+      end
+      while (commit_queue.size() > 0 || commit_wait.size() > 0 || cm_req_valid) @(negedge clk);
+      cycles(100);
       read_rate = '{0, 0};
       read_bank = -1;
       focus.delete();
       quiesce();
-      foreach (bank_pages[i]) expect_read(i % 2, bank_pages[i], 1, commit_log[count_before + i].request_slot);
+      foreach (bank_pages[i]) begin
+        bit [19:0] newest = 0;
+        for (int k = count_before; k < commit_log.size(); k++) begin
+          if (commit_log[k].lpn == bank_pages[i]) newest = commit_log[k].request_slot;
+        end
+        expect_read(i % 2, bank_pages[i], 1, newest);
+      end
     end
 
     // Commit and retire on one bucket
@@ -1193,6 +1229,21 @@ module wcu_tb #(
       cycles(gap);
     end
     quiesce();
+
+    // The probe of one page and a commit of another page into the same bucket, at every distance. The
+    // commit writes the whole bucket, so it has to carry the probe's FLUSHING way along even when the probe
+    // was granted just one to four cycles before it. Otherwise the completion finds the way VALID and a
+    // programmed page stays in the table.
+    for (int gap = 0; gap <= 20; gap++) begin
+      loc = $urandom_range(0, TABLE_ENTRIES / 2 - 1);
+      page = model.lpn_at(loc);
+      other = model.lpn_at(loc);
+      commit_pair(page, other, gap);
+      quiesce();
+      model.strict = 1;
+      expect_read(gap % 2, page, 0, 0);
+      model.strict = 0;
+    end
 
     // FLUSHING pages read hit until their completion
     auto_done = 0;
@@ -1219,6 +1270,99 @@ module wcu_tb #(
       quiesce();
       expect_read(0, page, 0, 0);
       expect_read(1, page, 0, 0);
+    end
+
+    // Reads of a FLUSHING page in every cycle on one port while its completion arrives. The completion wins
+    // the bank once and pushes the read behind it back by a cycle, which shows as one more cycle of latency.
+    // That read is granted in the cycle after the completion's write and must miss, as must every later
+    // one (the fourth needs the oldest window record), while the read just before it must still hit.
+    for (int port = 0; port < 2; port++) begin
+      int first;
+      int late = -1;
+      longint start;
+      request_t request;
+      request_t done;
+      model.strict = 0;
+      page = fresh_page();
+      slot = new_slot();
+      mark = descriptor_log.size();
+      expect_commit(page, slot, CM_INSERTED);
+      configure(1, 1);
+      wait_flush(page, slot, mark);
+      configure(0, 13'h1FFF);
+      quiesce();
+      first = read_log[port].size();
+      start = cycle + 4;
+      request.lpn = page;
+      request.slot = 0;
+      for (int i = 0; i < 16; i++) begin
+        request.at = start + i;
+        read_queue[port].push_back(request);
+      end
+      done.lpn = page;
+      done.slot = slot;
+      done.at = start + 4;
+      done_queue.push_back(done);
+      while (read_log[port].size() < first + 16) @(negedge clk);
+      for (int i = first; i < first + 16; i++) begin
+        if (late < 0 && read_log[port][i].answered - read_log[port][i].accepted >
+                        read_log[port][first].answered - read_log[port][first].accepted)
+          late = i;
+      end
+      if (late <= first) fail($sformatf("completion on port %0d's bank delayed no read", port));
+      if (!read_log[port][late - 1].hit || read_log[port][late - 1].slot != slot)
+        fail("read granted before the completion missed the page");
+      for (int i = late; i < first + 16; i++) begin
+        if (read_log[port][i].hit)
+          fail($sformatf("read granted %0d cycles after the completion still hits", i - late + 1));
+      end
+      quiesce();
+      model.strict = 1;
+    end
+
+    // A FLUSHING page in way 1 is replaced in its own way. With way 0 FLUSHING too the bucket is not FULL,
+    // and with way 0 empty the page gets no second copy there.
+    model.strict = 0;
+    loc = $urandom_range(0, TABLE_ENTRIES / 2 - 1);
+    other = model.lpn_at(loc);
+    page = model.lpn_at(loc);
+    slot = new_slot();
+    slot_other = new_slot();
+    mark = descriptor_log.size();
+    expect_commit(other, slot_other, CM_INSERTED);
+    expect_commit(page, slot, CM_INSERTED);
+    configure(1, 1);
+    wait_flush(page, slot, mark);
+    configure(0, 13'h1FFF);
+    quiesce();
+    if (!flushed(other, slot_other, mark)) fail("way 0 not flushed ahead of way 1");
+    model.strict = 1;
+    slot_next = new_slot();
+    expect_commit(page, slot_next, CM_REPLACED, slot);
+    begin
+      request_t done;
+      done.lpn = other;
+      done.slot = slot_other;
+      done.at = 0;
+      done_queue.push_back(done);
+      quiesce();
+      expect_read(0, other, 0, 0);
+      model.strict = 0;
+      mark = descriptor_log.size();
+      configure(1, 1);
+      wait_flush(page, slot_next, mark);
+      configure(0, 13'h1FFF);
+      quiesce();
+      model.strict = 1;
+      slot = slot_next;
+      slot_next = new_slot();
+      expect_commit(page, slot_next, CM_REPLACED, slot);
+      expect_read(1, page, 1, slot_next);
+      done.lpn = page;
+      done.slot = slot;
+      done_queue.push_back(done);
+      quiesce();
+      expect_read(0, page, 1, slot_next);
     end
 
     // Commit replacing a FLUSHING page, then its stale completion
@@ -1252,6 +1396,61 @@ module wcu_tb #(
     model.strict = 1;
     expect_read(0, page, 0, 0);
 
+    // A completion held back behind reads of its bank, and the page committed again with the slot just
+    // completed, in the same cycle or one or two cycles later. Commits wait for a completion that was
+    // accepted before them, so the later ones find the page gone and insert it. A probe flushes it again,
+    // and the page must then read with that slot until the second completion.
+    auto_done = 0;
+    for (int gap = 0; gap <= 2; gap++) begin
+      int bank = $urandom_range(0, BANKS - 1);
+      int count_before;
+      longint start;
+      request_t request;
+      request_t done;
+      model.strict = 0;
+      page = model.lpn_at(bank + ($urandom_range(0, 255) << model.bank_bits));
+      slot = new_slot();
+      mark = descriptor_log.size();
+      expect_commit(page, slot, CM_INSERTED);
+      wait_flush(page, slot, mark);
+      read_bank = bank;
+      focus = '{page};
+      read_rate = '{100, 100};
+      cycles(20);
+      count_before = commit_log.size();
+      mark = descriptor_log.size();
+      start = cycle + 4;
+      done.lpn = page;
+      done.slot = slot;
+      done.at = start;
+      done_queue.push_back(done);
+      request.lpn = page;
+      request.slot = slot;
+      request.at = start + gap;
+      commit_queue.push_back(request);
+      while (commit_log.size() == count_before) @(negedge clk);
+      if (done_log[$].at != start || commit_log[$].accepted != start + gap)
+        fail($sformatf("completion and commit accepted at %0d and %0d, planned %0d and %0d", done_log[$].at,
+                       commit_log[$].accepted, start, start + gap));
+      if (gap > 0 && commit_log[$].status != CM_INSERTED)
+        fail($sformatf("commit %0d cycles after the completion of its slot gave %s", gap,
+                       status_name(commit_log[$].status)));
+      wait_flush(page, slot, mark);
+      cycles(150);
+      read_rate = '{0, 0};
+      read_bank = -1;
+      focus.delete();
+      quiesce();
+      model.strict = 1;
+      expect_read(0, page, 1, slot);
+      expect_read(1, page, 1, slot);
+      done.at = 0;
+      done_queue.push_back(done);
+      quiesce();
+      expect_read(0, page, 0, 0);
+    end
+    auto_done = 1;
+
     // Retire threshold: three entries wait, the fourth starts one probe
     configure(1, 4);
     quiesce();
@@ -1272,6 +1471,10 @@ module wcu_tb #(
     quiesce();
     expect_register(REG_RING_COUNT, 32'h1FFF, 0, "ring drained at threshold 0");
     if (descriptors_of(FD_FLUSH, mark) != 4) fail("threshold 0 left live entries");
+    mark = descriptor_log.size();
+    cycles(200);
+    if (descriptor_log.size() != mark) fail("descriptor from an empty ring at threshold 0");
+    expect_register(REG_RING_COUNT, 32'h1FFF, 0, "empty ring at threshold 0");
 
     // Grants counted exactly with the retire idle
     configure(0, 13'h1FFF);
@@ -1363,6 +1566,39 @@ module wcu_tb #(
     write_register(REG_INJECT, 32'h12);
     write_register(REG_INJECT, 32'h00);
     expect_register(REG_INJECT, 32'h13, 0, "inject disarmed by 0");
+
+    // Single-bit error taken by a retire update, armed while no commit is in flight. The probe stores the
+    // FLUSHING way with the error, a read corrects it, and the completion corrects it once more before it
+    // writes the way empty and clean. The ring is emptied first so that the page's probe is the first one.
+    configure(1, 0);
+    quiesce();
+    configure(0, 13'h1FFF);
+    page = fresh_page();
+    slot = new_slot();
+    expect_commit(page, slot, CM_INSERTED);
+    read_register(REG_CORRECTED, corrected);
+    write_register(REG_INJECT, 32'h01);
+    auto_done = 0;
+    mark = descriptor_log.size();
+    configure(1, 1);
+    wait_flush(page, slot, mark);
+    configure(0, 13'h1FFF);
+    quiesce();
+    expect_register(REG_INJECT, 32'h03, 0, "inject taken by the retire update");
+    expect_register(REG_CORRECTED, 32'hFFFF_FFFF, corrected, "probe read a clean bucket");
+    expect_read(0, page, 1, slot);
+    expect_register(REG_CORRECTED, 32'hFFFF_FFFF, corrected + 1, "FLUSHING way corrected on a read");
+    begin
+      request_t done;
+      done.lpn = page;
+      done.slot = slot;
+      done.at = 0;
+      done_queue.push_back(done);
+      quiesce();
+    end
+    expect_read(1, page, 0, 0);
+    expect_register(REG_CORRECTED, 32'hFFFF_FFFF, corrected + 2, "corrected by the completion, then clean");
+    auto_done = 1;
 
     // Double-bit error in way 0, then a REPLACED into way 1
     loc = $urandom_range(0, TABLE_ENTRIES / 2 - 1);
@@ -1538,6 +1774,44 @@ module wcu_tb #(
     quiesce();
     if (descriptors_of(FD_FLUSH, mark) != 3) fail($sformatf("FULL flushed %0d of 3 entries", descriptors_of(FD_FLUSH, mark)));
     expect_commit(model.lpn_at(loc), new_slot(), CM_INSERTED);
+
+    // FULL right behind the commit that filled the bucket, with the retire disabled. Way 0 is FLUSHING and
+    // its completion held, so only the FULL run can free the bucket, and the entry it needs is that of the
+    // commit just before, which may still be on its way into the ring.
+    auto_done = 0;
+    for (int gap = 1; gap <= 4; gap++) begin
+      bit [19:0] slot_page = new_slot();
+      bit [19:0] slot_other;
+      request_t done;
+      configure(1, 1);
+      loc = $urandom_range(0, TABLE_ENTRIES / 2 - 1);
+      page = model.lpn_at(loc);
+      other = model.lpn_at(loc);
+      third = model.lpn_at(loc);
+      mark = descriptor_log.size();
+      expect_commit(page, slot_page, CM_INSERTED);
+      wait_flush(page, slot_page, mark);
+      configure(0, 13'h1FFF);
+      quiesce();
+      mark = descriptor_log.size();
+      commit_pair(other, third, gap);
+      if (commit_log[$ - 1].status != CM_INSERTED || commit_log[$].status != CM_FULL)
+        fail($sformatf("commits %0d cycles apart into a bucket with one free way gave %s and %s", gap,
+                       status_name(commit_log[$ - 1].status), status_name(commit_log[$].status)));
+      slot_other = commit_log[$ - 1].request_slot;
+      wait_flush(other, slot_other, mark);
+      done.lpn = other;
+      done.slot = slot_other;
+      done.at = 0;
+      done_queue.push_back(done);
+      quiesce();
+      expect_commit(third, new_slot(), CM_INSERTED);
+      done.lpn = page;
+      done.slot = slot_page;
+      done_queue.push_back(done);
+      quiesce();
+    end
+    auto_done = 1;
     check_counters("after the FULL cases");
     model.pages(pool);
     read_rate = '{40, 40};
@@ -1555,6 +1829,67 @@ module wcu_tb #(
 
   task automatic test_power_fail();
     bit [31:0] pages [$];
+
+    // Commits to one bank still waiting for credits behind reads of that bank on both ports when power
+    // fails. The freeze must wait for them, and the drain must take the bank from the reads.
+    configure(0, 13'h1FFF);
+    begin
+      int bank = $urandom_range(0, BANKS - 1);
+      longint accepted_before = count_commits_accepted;
+      request_t request;
+      for (int i = 0; i < 24; i++) begin
+        pages.push_back(model.lpn_at(bank + ($urandom_range(0, 255) << model.bank_bits)));
+        request.lpn = pages[i];
+        request.slot = new_slot();
+        request.at = 0;
+        commit_queue.push_back(request);
+      end
+      read_bank = bank;
+      focus = pages;
+      read_rate = '{100, 100};
+      while (count_commits_accepted < accepted_before + 12) @(negedge clk);
+      raise_power_fail();
+      if (commit_wait.size() < 2) fail("no commit waiting for its bank at the power fail");
+      finish_dump(5000);
+      read_bank = -1;
+      focus.delete();
+      quiesce();
+      core_reset(8);
+      wait_ready();
+    end
+
+    // Commits accepted up to the freeze edge, which decide and append to the ring while the sequencer
+    // drains. A burst in every cycle ends at edge 4, and a lone commit at edges 1 to 4 has nothing else in
+    // flight, so only the freeze itself can wait for it.
+    for (int lead = 1; lead <= 4; lead++) begin
+      for (int burst = 0; burst < 2; burst++) begin
+        request_t request;
+        longint edge_one = cycle + 12;
+        longint last_edge = burst ? edge_one + 3 : edge_one - 1 + lead;
+        pages.delete();
+        for (int i = 0; i < (burst ? 16 : 1); i++) begin
+          pages.push_back(fresh_page());
+          request.lpn = pages[i];
+          request.slot = new_slot();
+          request.at = burst ? edge_one - 9 + lead + i : last_edge;
+          commit_queue.push_back(request);
+        end
+        pool = pages;
+        read_rate = '{50, 50};
+        while (cycle < edge_one - 2) @(negedge clk);
+        raise_power_fail();
+        finish_dump(5000);
+
+        // Reads of the same banks may cost the burst a cycle or two
+        if (commit_log[$].accepted > last_edge || commit_log[$].accepted < last_edge - (burst ? 2 : 0))
+          fail($sformatf("last commit before the freeze accepted at edge %0d, planned %0d",
+                         commit_log[$].accepted - edge_one + 1, last_edge - edge_one + 1));
+        quiesce();
+        core_reset(8);
+        wait_ready();
+      end
+    end
+    pages.delete();
 
     // A short dump held back by the back end
     configure(0, 13'h1FFF);
@@ -1601,10 +1936,7 @@ module wcu_tb #(
     traffic(100, 100, 100, 100);
     cycles(800);
     quiesce();
-    @(negedge clk);
-    pwr_fail = 1'b1;
-    model.power_fail();
-    freeze_from = cycle + FREEZE_EDGES;
+    raise_power_fail();
     cycles(60);
     if (dump_closed) fail("dump of a full table over within 60 cycles");
     core_reset(8);

@@ -104,7 +104,10 @@ Outline and pins
 The outline is frozen together with the RTL. The first outline is 210 x 235.5
 um, with its origin at the lower-left corner.
 
-.. to be filled from the RTL: outline at freeze and pin layers from the floorplan script
+The placed run place-02c uses a die of 210.006 x 235.440 um; the outline is
+final at RTL freeze, which has not been declared yet. West and east pins are
+on M4, south pins on M5, each on its own track and spread along its
+interface's stretch of the edge.
 
 ====================================================  ======
 Pins                                                  Side
@@ -142,7 +145,9 @@ of 2% per rail is shared between the block and the chip, since the drops add. Th
 block's share is measured assuming 6 mW for each bank SRAM and 4 mW for each
 ring SRAM, and the total draw is estimated at about 96 mW.
 
-.. to be filled from the RTL: M9 strap pitch and width, and the block's measured drop
+The M9 straps are 1.6 um wide, VDD and VSS 8.4 um apart, with a pair every
+20 um. The block's drop has not been measured yet, because the flow does not
+reach the routed database.
 
 
 Abstract
@@ -161,7 +166,9 @@ Hand-off views
 Every view is built from the checkout by ``make``. None is kept in the
 repository.
 
-.. to be filled from the RTL: make target for each view
+The flow reaches placement so far, so none of these views can be built yet.
+The SDC files are committed in ``constraints/``. The make targets of the other
+views come with the routing and hand-off stages.
 
 .. list-table::
    :header-rows: 1

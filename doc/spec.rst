@@ -603,7 +603,12 @@ macro area) / core area. If the design grows, the block gets wider, to at most
 from the congestion of the first global route (DR-10). The coordinates below are
 nominal, and the floorplan script snaps them to the site and track grids.
 
-.. to be filled from the RTL: the outline at freeze (width, height, area)
+The placed run place-02c uses a die of 210.006 x 235.440 um with the core inset
+by four sites and one row, which gives a core of 49,229 um2 and a utilization
+of 53.9% (8,517 um2 of synthesized cells and 18,010 um2 of macros). The first
+global route of that run had no overflow, and its congestion was highest in the
+middle band, so the band and the channels stay as planned. The outline becomes
+final at RTL freeze, which has not been declared yet.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +683,10 @@ and the stacks' M6 and M7 landings sit between them. The keep-out holds no grid
 shapes below M8. The static drop budget is 2% of the supply on each rail,
 assuming 6 mW for each bank SRAM and 4 mW for each ring SRAM.
 
-.. to be filled from the RTL: strap widths and pitches on M5, M8 and M9, as the power-grid script sets them
+The M5 straps are 0.12 um wide on M5 tracks, VDD and VSS six tracks apart, with
+a pair every 5.376 um. The M8 and M9 straps are 1.6 um wide with 8.4 um between
+VDD and VSS and a pair every 20 um. Each M5 to M8 stack is a single cut per
+level, with its M6 and M7 landings on the nearest free tracks (k mod 4 = 0).
 
 Reserved tracks
 ---------------
@@ -856,14 +864,21 @@ Planned size
 Synthesis may come out off the plan at ``BANKS`` = 8. The planned size is then
 corrected here, and no logic is added or removed to meet it.
 
-.. to be filled from the RTL: first synthesis counts at BANKS = 8, with the run that gave them
+The first synthesis of the full RTL gave 55,062 cells, and run place-02c
+(RTL at commit abf031a) gave 55,556 cells with 12,952 flops. That is about 11%
+over the plan's 50,000 instances, so the planned size is corrected to about
+56,000 synthesized cells. Scaled by the plan's own ratio, that is about 64,000
+instances after scan, tree, hold and repair (an estimate until the tree is
+built). The flop count is about 2,200 below the plan's 15,200. The request
+registers hold a one-hot buffer select instead of a copy of the write data,
+which accounts for about 1,000 of them.
 
 =============================================  ==============  ==========
 Item                                           Plan            Measured
 =============================================  ==============  ==========
-Cells after synthesis                          about 45,000
-Instances after scan, tree, hold and repair    about 52,000
-Flops                                          about 15,200
+Cells after synthesis                          about 56,000    55,556
+Instances after scan, tree, hold and repair    about 64,000
+Flops                                          about 15,200    12,952
 Cell area that the first outline allows (um2)  7,707
 Macros                                         10
 =============================================  ==============  ==========

@@ -3,7 +3,7 @@
 BUILD_DIR ?= build/wcu
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad early bench bench4 model reset-x reset-x-bad ci
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad early bench bench4 model reset-x reset-x-bad scan-shift scan-shift-bad ci
 
 all: place
 
@@ -49,6 +49,20 @@ check-floorplan-bad: $(BUILD_DIR)/placed.odb
 	fi
 	@grep "^FAIL  macro" $(BUILD_DIR)/reports/check_floorplan_bad.log
 	@echo "check-floorplan failed on the rotated bank, as it must"
+
+# Shift simulation through every chain of the placed netlist
+scan-shift: $(BUILD_DIR)/placed.odb
+	BUILD_DIR=build/scan FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_check.sh $<
+
+# A chain cut in the middle must fail the check, on that chain.
+scan-shift-bad: $(BUILD_DIR)/placed.odb
+	@mkdir -p build
+	@if BUILD_DIR=build/scan_bad FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_check.sh --bad tests/cases/scan_broken_chain.tcl $< > build/scan_bad.log 2>&1; then \
+	  echo "scan-shift passed a broken chain"; exit 1; \
+	fi
+	@grep "chain 7 is broken" build/scan_bad.log
+	@grep "^SCAN chain 7 .*FAIL" build/scan_bad.log
+	@echo "scan-shift failed on the broken chain, as it must"
 
 # Constraints and taps on the placed database
 early: $(BUILD_DIR)/placed.odb

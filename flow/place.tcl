@@ -30,6 +30,48 @@ set db [ord::get_db]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
+# A net with no load or port goes, with its drivers and then their inputs
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    puts "removed [[$inst getMaster] getName] [$inst getName], which drove only [$net getName]"
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Scan outputs
+# scan_out is tied low in the RTL, through a tie cell and sometimes a buffer.
+# Those cells go here, before the timing graph exists, because removing them
+# after it is built crashes repair_design. The ports stay open until the chains
+# are stitched, and the old nets would otherwise keep the ports' names in the
+# written netlist.
+foreach port [$block getBTerms] {
+  if {[string match "scan_out*" [$port getName]] && [$port getNet] ne "NULL"} {
+    set tied [$port getNet]
+    $port disconnect
+    remove_unloaded $tied
+  }
+}
+
 # Scan flops
 # scan_replace crashes on this platform, so each marked flop is rebuilt as the
 # SDFH of the same drive under the same name. Both have QN only, so the data
@@ -176,20 +218,7 @@ foreach members $chains {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # scan_out is tied low in the RTL, so its tie cell goes once the port is rewired
-  set port [$block findBTerm "scan_out\[$index\]"]
-  set tied [$port getNet]
-  $port disconnect
-  $port connect $previous
-  foreach iterm [$tied getITerms] {
-    set inst [$iterm getInst]
-    if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-    odb::dbNet_destroy $tied
-  }
+  [$block findBTerm "scan_out\[$index\]"] connect $previous
   puts [format "chain %2d: %4d flops" $index [llength $members]]
   incr index
 }

@@ -457,7 +457,7 @@ foreach {layer_name across length} [list M6 $die_y1 $die_x1 M7 $die_x1 $die_y1] 
 # Scan
 # Every flop but the synchronizers is a scan flop. A synchronizer's first
 # stage takes an asynchronous port within two gates, and its second stage
-# takes the first within one. When chains are stitched, each runs from
+# takes the first within three, since repair may buffer the net between them. When chains are stitched, each runs from
 # scan_in[i] to scan_out[i] through at most 800 flops of one clock, every
 # scan flop sits on exactly one chain, and no chain ends on a synchronizer.
 proc flops_near {net depth} {
@@ -483,7 +483,7 @@ proc flops_near {net depth} {
 set sync_flops {}
 foreach port {rst_n rst_reg_n pwr_fail} {
   foreach first [flops_near [[$block findBTerm $port] getNet] 2] {
-    lappend sync_flops $first {*}[flops_near [[$first getFirstOutput] getNet] 1]
+    lappend sync_flops $first {*}[flops_near [[$first getFirstOutput] getNet] 3]
   }
 }
 set sync_flops [lsort -unique $sync_flops]

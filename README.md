@@ -64,6 +64,20 @@ power, timing with extracted parasitics at every corner, gate-level simulation,
 equivalence and crossings have not run. The scan shift simulation and the
 layout report from the routed database do not exist yet.
 
+Weaknesses seen so far:
+
+- One control mutant survives sign-off's draw (19 of 20 caught, the bar is 14):
+  bank 4's SRAM read enable stuck at 1 while the core is in reset. It only
+  moves that SRAM's pins while the block ignores its output, and the sweep
+  after reset rewrites every row, so no test at the ports can see it.
+- Sign-off's bench check takes about 45 s against the 40 s aim. The ten runs
+  take about 3 s; the rest is the Verilator build of the RTL.
+- The first clock-tree attempts (runs cts-01a to cts-01e) hung the SRAM clock
+  pins on distant flop leaves and left setup at -611 ps, so the routing stage
+  has not run.
+- The protocol models are small (one bank, a ring of four entries); what they
+  leave out is listed in the models document.
+
 ## Running it
 
 The test command, which CI runs through `.ci/run`, is:
@@ -73,8 +87,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the four-state reset simulation and its failing case, synthesis and the
 flow through placement and a first global route, the floorplan check and its
 failing case, sign-off's early checks on the placed database, and
-`signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants`. It takes
-about 30 minutes on 15 cores.
+`signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants`. It took
+27 minutes on 15 cores at commit 2a83bba.
 
 Other targets:
 

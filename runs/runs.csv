@@ -6,4 +6,4 @@ place-01d,2026-12-24,eeb32ce,detailed placement,,,,,,,all_fanout is not an OpenR
 place-02a,2026-12-24,f454c93,global route,0.093,0,-0.002,0,,27945,flow view with scan_en timed read -1.686/-9429.351; figures are the committed SDC's
 place-02b,2026-12-24,abf031a,global route,0.071,0,-0.004,0,,27959,keep-out check flagged 111 end caps at the box's west edge; check rewritten
 place-02c,2026-12-24,abf031a,global route,0.071,0,-0.004,0,,27959,every floorplan item passes; GR WNS 0.116; not routed so no DRC count
-place-03,2026-12-24,(this commit),global route,0.069,0,-0.005,0,,27958,scan_out tie buffers removed before timing; scan shift passes on all 20 chains
+place-03,2026-12-24,a1944b6,global route,0.069,0,-0.005,0,,27958,scan_out tie buffers removed before timing; scan shift passes on all 20 chains

@@ -26,43 +26,43 @@ RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Placement figures come from run place-02c (RTL at commit abf031a, flow at
-cbb71d6), at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, scan flops
+Placement figures come from run place-03 (commit a1944b6; the RTL is unchanged
+since abf031a), at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, scan flops
 and clock gates in, 5% derates and 35 ps of setup uncertainty. Bench figures
 come from sign-off's bench check at commit a3aa7cf. The SRAM Liberty views are
 typical only, so every figure that depends on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | WNS +70.8 ps, TNS 0 (placed, ideal clocks); +116 ps after global route | place-02c |
-| Register clock `clk_reg` | 2.5 ns, divided from `clk` | included in the figure above | place-02c |
+| Core clock `clk` | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | WNS +69.1 ps, TNS 0 (placed, ideal clocks); +113.5 ps after global route | place-03 |
+| Register clock `clk_reg` | 2.5 ns, divided from `clk` | included in the figure above | place-03 |
 | Hold | 8 ps uncertainty, checked at FF | not measured (no clock tree yet) | |
-| Modes | `func` and 100 MHz `shift` | both SDCs pass sign-off's early checks (sdc, constrained, exceptions) | place-02c |
-| Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | constrained from the mean clock arrival; slack after the tree not measured | place-02c |
+| Modes | `func` and 100 MHz `shift` | both SDCs pass sign-off's early checks (sdc, constrained, exceptions) | place-03 |
+| Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | constrained from the mean clock arrival; slack after the tree not measured | place-03 |
 | Clock tree | skew 80 ps, insertion 350 ps (420 ps on `clk_reg`) | not built | |
-| Vt mix | SLVT at most 28% of cells | 5.7% | place-02c |
-| Outline | rectangle, width up to 1.4 x height | 210.0 x 235.4 um | place-02c |
-| Utilization | 52% at RTL freeze | 53.9% (synthesized cells 8,517 um2 plus macros 18,010 um2 over a core of 49,229 um2) | place-02c |
-| Size | about 50,000 instances and ten macros | 55,556 synthesized cells, 12,952 flops | place-02c |
-| Pins | host and commit west, flush east, AXI4-Lite and power fail south | 445 pins, 0 off their side | place-02c |
-| Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | place-02c |
-| Layers | signals M1 to M7, power M8 and M9 | router limit M7, supply pins on M9 | place-02c |
-| Reserved tracks | one M6 and one M7 track in four, no block shapes | blockages on all 920 M6 and 820 M7 reserved tracks, 0 supply shapes on them (routing not done) | place-02c |
+| Vt mix | SLVT at most 28% of cells | 5.7% | place-03 |
+| Outline | rectangle, width up to 1.4 x height | 210.0 x 235.4 um | place-03 |
+| Utilization | 52% at RTL freeze | 53.9% (synthesized cells 8,517 um2 plus macros 18,010 um2 over a core of 49,229 um2) | place-03 |
+| Size | about 50,000 instances and ten macros | 55,556 synthesized cells, 12,952 flops | place-03 |
+| Pins | host and commit west, flush east, AXI4-Lite and power fail south | 445 pins, 0 off their side | place-03 |
+| Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | place-03 |
+| Layers | signals M1 to M7, power M8 and M9 | router limit M7, supply pins on M9 | place-03 |
+| Reserved tracks | one M6 and one M7 track in four, no block shapes | blockages on all 920 M6 and 820 M7 reserved tracks, 0 supply shapes on them (routing not done) | place-03 |
 | Clock routing | above the leaf buffers on M6 and M7 only | not built | |
-| Padding | one site beside scan flops and cells of four or more inputs | 27,137 cells marked, 0 closer than one site | place-02c |
+| Padding | one site beside scan flops and cells of four or more inputs | 27,137 cells marked, 0 closer than one site | place-03 |
 | Static IR drop | 2% per rail | not measured | |
 | Read latency | at most 8 cycles without contention | 7 cycles by the pipeline; the bench holds every quiet-section read to 8 | bench test=order |
 | Throughput, 8 banks | at least 3.0 bank requests per cycle | 3.136 | bench test=workload |
 | Throughput, 4 banks | at least 1.5 | 2.148 | `make bench4` |
-| Scan | full scan, 20 chains of at most 800 flops | 20 chains stitched by location, longest 678 flops | place-02c |
+| Scan | full scan, 20 chains of at most 800 flops | 20 chains stitched by location, longest 678 flops; every chain shifts its pattern in `make scan-shift` | place-03 |
 
 ## Open items
 
 Every item still open stands in [signoff/pending](signoff/pending) with its
 figure where one exists. In short: clock trees, routing, GDS, DRC, LVS, IR drop,
 power, timing with extracted parasitics at every corner, gate-level simulation,
-equivalence and crossings have not run. The scan shift simulation and the
-layout report from the routed database do not exist yet.
+equivalence and crossings have not run. The layout report from the routed
+database does not exist yet.
 
 Weaknesses seen so far:
 

@@ -3,11 +3,12 @@
 BUILD_DIR ?= build/wcu
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad early bench bench4 model reset-x reset-x-bad scan-shift scan-shift-bad ci
+.PHONY: all synth floorplan pdn place cts route check-floorplan check-floorplan-bad early bench bench4 model reset-x reset-x-bad scan-shift scan-shift-bad ci
 
 all: place
 
 include flow/flow.mk
+include flow/route.mk
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb

@@ -7,3 +7,19 @@ place-02a,2026-12-24,f454c93,global route,0.093,0,-0.002,0,,27945,flow view with
 place-02b,2026-12-24,abf031a,global route,0.071,0,-0.004,0,,27959,keep-out check flagged 111 end caps at the box's west edge; check rewritten
 place-02c,2026-12-24,abf031a,global route,0.071,0,-0.004,0,,27959,every floorplan item passes; GR WNS 0.116; not routed so no DRC count
 place-03,2026-12-24,a1944b6,global route,0.069,0,-0.005,0,,27958,scan_out tie buffers removed before timing; scan shift passes on all 20 chains
+cts-01a,2026-12-24,cbb71d6,clock tree,,,,,,,dbBox has no xCenter; stopped while reconnecting the SRAM clock pins
+cts-01b,2026-12-24,cbb71d6,clock tree,,,,,,,clk_reg port net looked up through get_nets (STA-0100); SRAM pins on delay-buffer nets at 66 ps
+cts-01c,2026-12-24,cbb71d6,clock tree,,,,,,,new clk_reg buffer not found by name; clk flops up to 459.5 ps
+cts-01d,2026-12-24,cbb71d6,setup repair,-0.611,-276.813,,,,,six SRAMs on one leaf up to 150 um away (1825 ps at u_sram_odd); repair stopped at -0.569
+cts-01e,2026-12-24,cbb71d6,clock tree,,,,,,,SRAM leaf search ran out of ungated leaves after bank 2
+cts-02a,2026-12-24,c413fe9,clock tree,,,,,,,SRAM clock pins left on clk; tree only; clk flops 394 to 524 ps (mean 464); SRAM pins 433 to 513 ps; 77 delay buffers; 4943 hold endpoints under 10 ps at FF before clk_reg balance
+cts-02b,2026-12-24,c413fe9,clock tree,,,,,,,as cts-02a with -balance_levels; tree identical
+cts-02c,2026-12-24,c413fe9,clock tree,,,,,,,as cts-02a with sink clusters of 30 within 100 um; flops 394 to 524 ps
+cts-02d,2026-12-24,c413fe9,clock tree,,,,,,,no sink clustering; flops 386 to 548 ps (mean 499)
+cts-02e,2026-12-24,c413fe9,clock tree,,,,,,,as cts-02a with -delay_buffer_derate 0; tree identical
+cts-02f,2026-12-24,c413fe9,clock tree,,,,,,,sink clusters of 12 within 40 um and buffers every 40 um; flops 395 to 534 ps
+cts-02g,2026-12-24,c413fe9,hold repair,0.011,0.000,-0.031,,,,setup -0.002 before repair; clk_reg balanced with 4 HB4xp67 and 2 BUFx2; hold repair stopped by RSZ-0060 at 13603 buffers
+cts-02h,2026-12-24,c413fe9,clock tree,-0.008,-0.008,-0.040,,,29886,as cts-02g with a 40% buffer limit; 17950 hold buffers and hold still short at both corners; 61% utilization; kept as cts.odb
+cts-02i,2026-12-24,c413fe9,clock tree,,,,,,,tree only with -no_insertion_delay; no delay buffers; flops 323 to 551 ps; SRAM pins 311 to 396 ps; 3540 hold endpoints under 10 ps at FF
+cts-02j,2026-12-24,c413fe9,clock tree,,,,,,,as cts-02i through the full script; stopped after the tree (STA-0341) because the script was edited while it ran
+cts-02k,2026-12-24,c413fe9,clock tree,-0.017,-0.061,-0.119,,,29440,as cts-02i through the full script; 12086 hold buffers; scan inputs in bank 1 still -119 ps at SS; not kept

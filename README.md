@@ -72,9 +72,12 @@ Weaknesses seen so far:
   after reset rewrites every row, so no test at the ports can see it.
 - Sign-off's bench check takes about 45 s against the 40 s aim. The ten runs
   take about 3 s; the rest is the Verilator build of the RTL.
-- The first clock-tree attempts (runs cts-01a to cts-01e) hung the SRAM clock
-  pins on distant flop leaves and left setup at -611 ps, so the routing stage
-  has not run.
+- The clock-tree stage (`make cts`) does not converge yet. With the SRAM clock
+  pins left on the tree, setup before repair is -2 ps, but flops on different
+  clock-gate branches sit up to about 80 ps apart at FF, and the scan chains
+  cross those branches. Hold repair added 17,950 buffers and still left
+  -38.6 ps, with utilization at 61% (run cts-02h). The routing stage
+  (`make route`) is written and has not run.
 - The protocol models are small (one bank, a ring of four entries); what they
   leave out is listed in the models document.
 

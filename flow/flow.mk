@@ -86,7 +86,7 @@ export MAX_ROUTING_LAYER := M7
 PLACE_SETTINGS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 $(BUILD_DIR)/place.sha: $(BUILD_DIR)/pdn.odb FORCE
-	$(call content_hash,$@,$< flow/place.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
+	$(call content_hash,$@,$< flow/place.tcl flow/scan_chains.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.sha
 	PDN_ODB=$(BUILD_DIR)/pdn.odb PLACED_ODB=$@ FUNC_SDC=constraints/wcu_func.sdc \

@@ -1,9 +1,15 @@
 # Clock tree and routing stages, after flow/flow.mk
 
-.PHONY: cts route
+.PHONY: cts route eco
+
+# The tree, its repair and the router give results that depend on the thread
+# count, so each stage runs at a fixed one.
+CTS_RUN   = $(OPENROAD) -no_init -no_splash -threads 4 -exit
+ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads 8 -exit
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/final.odb
 
 # Clock tree
 $(BUILD_DIR)/cts.sha: $(BUILD_DIR)/placed.odb FORCE
@@ -12,7 +18,7 @@ $(BUILD_DIR)/cts.sha: $(BUILD_DIR)/placed.odb FORCE
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha
 	PLACED_ODB=$(BUILD_DIR)/placed.odb CTS_ODB=$@ FUNC_SDC=constraints/wcu_func.sdc \
 	  REPORT_DIR=$(BUILD_DIR)/reports \
-	  $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
+	  $(CTS_RUN) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # Routing
 $(BUILD_DIR)/route.sha: $(BUILD_DIR)/cts.odb FORCE
@@ -21,4 +27,16 @@ $(BUILD_DIR)/route.sha: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha
 	CTS_ODB=$(BUILD_DIR)/cts.odb GROUTE_ODB=$(BUILD_DIR)/groute.odb ROUTE_ODB=$@ \
 	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports \
-	  $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
+	  $(ROUTE_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+# Timing ECO
+# The routed database is extracted in a session of its own first.
+$(BUILD_DIR)/eco.sha: $(BUILD_DIR)/route.odb FORCE
+	$(call content_hash,$@,$< flow/extract.tcl flow/eco.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.sha
+	ROUTE_ODB=$(BUILD_DIR)/route.odb ROUTE_SPEF=$(BUILD_DIR)/route.spef \
+	  $(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/extract.log; test $${PIPESTATUS[0]} -eq 0
+	ROUTE_ODB=$(BUILD_DIR)/route.odb ROUTE_SPEF=$(BUILD_DIR)/route.spef FINAL_ODB=$@ \
+	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports \
+	  $(ROUTE_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0

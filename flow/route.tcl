@@ -51,7 +51,7 @@ report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
@@ -71,6 +71,14 @@ report_worst_slack -min
 report_tns -min
 report_clock_skew -setup
 write_db $::env(GROUTE_ODB)
+
+# Detailed routing takes most of an hour, so it starts only when global
+# routing left timing within reach of the ECO stage.
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {$setup < -30 || $hold < -15} {
+  error [format "timing too far off for detailed routing: setup %.1f ps, hold %.1f ps" $setup $hold]
+}
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -527,6 +527,7 @@ proc clock_root {net} {
 }
 
 # Follows a net through buffers and inverters to the scan inputs it feeds.
+# Hold repair can put a dozen delay cells on a shift path.
 proc next_scan {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -574,7 +575,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
   set members 0
   set clocks {}
   set last ""
-  set next [next_scan $net 4]
+  set next [next_scan $net 16]
   while {[llength $next] == 1} {
     set inst [lindex $next 0]
     if {[dict get $scan_flops $inst] != 0} {
@@ -585,7 +586,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
     incr members
     lappend clocks [clock_root [[$inst findITerm CLK] getNet]]
     set last $inst
-    set next [next_scan [[$inst findITerm QN] getNet] 4]
+    set next [next_scan [[$inst findITerm QN] getNet] 16]
   }
   if {$members == 0} {
     continue
@@ -595,7 +596,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
   if {[llength $next] > 1} {
     lappend chain_faults "chain $chain forks after [$last getName]"
   }
-  if {![reaches_port [[$last findITerm QN] getNet] $out_port 4]} {
+  if {![reaches_port [[$last findITerm QN] getNet] $out_port 16]} {
     lappend chain_faults "chain $chain does not end on $out_port"
   }
   if {[llength [lsort -unique $clocks]] != 1} {
@@ -606,7 +607,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
   }
 }
 if {$stitched == 0} {
-  puts "      scan chains                 not stitched yet, not judged"
+  result "scan chains" 0 "no chain is stitched"
 } else {
   set loose [llength [lmap {inst chain} $scan_flops {expr {$chain == 0 ? $inst : [continue]}}]]
   if {$loose > 0} {

@@ -1,5 +1,8 @@
 include = "signoff/wcu.limits.toml"
 design = "design.json"
+# About 80,000 instances after the tree and repair, so every tool gets three
+# times its usual time.
+patience = 3
 
 [files]
 synth = "build/wcu/synth.v"

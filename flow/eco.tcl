@@ -1,0 +1,134 @@
+# wcu timing ECO on the routed database
+
+foreach lef [list $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+suppress_message STA 1212
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ROUTE_ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+
+foreach inst [$block getInsts] {
+  if {[odb::dbIntProperty_find $inst padding] ne "NULL"} {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
+
+# Extracted parasitics
+# Extraction drops the router's patch wires from the database in memory, so
+# the routed database is extracted in a session of its own (extract.tcl) and
+# this one only reads the result. The kit has one set of extraction rules,
+# so both corners read the same SPEF.
+read_spef -corner slow $::env(ROUTE_SPEF)
+read_spef -corner fast $::env(ROUTE_SPEF)
+
+proc timing_summary {label file} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set line [format "%-8s setup WNS %8.2f ps  TNS %10.2f ps   hold WNS %8.2f ps  TNS %10.2f ps" \
+    $label $setup [total_negative_slack -max] $hold [total_negative_slack -min]]
+  puts $line
+  set report [open $file a]
+  puts $report $line
+  close $report
+  return [list $setup $hold]
+}
+
+file delete $reports/eco_summary.rpt
+lassign [timing_summary before $reports/eco_summary.rpt] setup hold
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/eco_before_ends.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $reports/eco_before_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.rpt
+
+# Repair
+# scan_en is free, as in the earlier stages, so that shift paths are
+# repaired too. Cells that were placed before stay where they are, and only
+# new and resized cells move in legalization.
+set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "slew, capacitance and fanout violations: $violators"
+if {$setup < 0 || $hold < 0 || $violators} {
+  unset_case_analysis [get_ports scan_en]
+  remove_fillers
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+  global_route -start_incremental
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  repair_design
+  repair_timing -setup -setup_margin 2 -verbose
+  repair_timing -hold -hold_margin 4 -verbose
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # Nets whose pins were added, resized or moved lose their wires
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets rerouted: [dict size $touched]"
+
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  puts "no violations, so the routed database is final as it is"
+}
+write_db $::env(FINAL_ODB)
+
+# Timing of the final database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $reports/eco_final.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+timing_summary after $reports/eco_summary.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/eco_after_ends.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $reports/eco_after_ends.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/eco_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_after_electrical.rpt

@@ -1,4 +1,4 @@
-# wcu timing ECO on the routed database
+# wcu timing ECO and fill on the routed database
 
 foreach lef [list $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)] {
   read_lef $lef
@@ -111,13 +111,16 @@ if {$setup < 0 || $hold < 0 || $violators} {
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-  global_connect
-  check_placement -verbose
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  puts "no violations, so the routed database is final as it is"
+  puts "no violations, so the routing is left as it is"
 }
+
+# Fill
+# The SLVT cells need the SLVT fillers.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
 write_db $::env(FINAL_ODB)
 
 # Timing of the final database

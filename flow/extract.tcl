@@ -8,3 +8,8 @@ read_db $::env(ROUTE_ODB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(ROUTE_SPEF)
+
+# RCX only warns when it finds no wires, and then writes nothing
+if {![file exists $::env(ROUTE_SPEF)] || [file size $::env(ROUTE_SPEF)] == 0} {
+  error "no parasitics were written to $::env(ROUTE_SPEF)"
+}

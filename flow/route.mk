@@ -1,6 +1,6 @@
 # Clock tree and routing stages, after flow/flow.mk
 
-.PHONY: cts route eco
+.PHONY: cts groute route eco
 
 # The tree, its repair and the router give results that depend on the thread
 # count, so each stage runs at a fixed one.
@@ -8,6 +8,7 @@ CTS_RUN   = $(OPENROAD) -no_init -no_splash -threads 4 -exit
 ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads 8 -exit
 
 cts: $(BUILD_DIR)/cts.odb
+groute: $(BUILD_DIR)/groute.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/final.odb
 
@@ -20,13 +21,21 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha
 	  REPORT_DIR=$(BUILD_DIR)/reports \
 	  $(CTS_RUN) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
-# Routing
-$(BUILD_DIR)/route.sha: $(BUILD_DIR)/cts.odb FORCE
-	$(call content_hash,$@,$< flow/route.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
+# Global route and repair
+$(BUILD_DIR)/groute.sha: $(BUILD_DIR)/cts.odb FORCE
+	$(call content_hash,$@,$< flow/groute.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
+
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.sha
+	CTS_ODB=$(BUILD_DIR)/cts.odb GROUTE_ODB=$@ \
+	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports \
+	  $(ROUTE_RUN) flow/groute.tcl 2>&1 | tee $(BUILD_DIR)/groute.log; test $${PIPESTATUS[0]} -eq 0
+
+# Detailed route
+$(BUILD_DIR)/route.sha: $(BUILD_DIR)/groute.odb FORCE
+	$(call content_hash,$@,$< flow/route.tcl,$(LIBRARY_SETTINGS))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha
-	CTS_ODB=$(BUILD_DIR)/cts.odb GROUTE_ODB=$(BUILD_DIR)/groute.odb ROUTE_ODB=$@ \
-	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports \
+	GROUTE_ODB=$(BUILD_DIR)/groute.odb ROUTE_ODB=$@ REPORT_DIR=$(BUILD_DIR)/reports \
 	  $(ROUTE_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Timing ECO

@@ -181,9 +181,10 @@ flow runs are recorded in ``runs/``.
      - At the fast corner about 1,200 SRAM input pins need roughly 25 ps of
        added hold delay.
      - Lesser
-     - The request registers of each bank sit on the SRAM's clock leaf, and the
-       instance count is estimated again after the first tree.
-     - Sign-off hold at FF
+     - The request registers of each SRAM share its leaf buffer, and that
+       leaf is balanced 40 ps ahead of the flop leaves, so the write data
+       needs no hold delay. Run cts-03f needed 2,204 hold buffers in all.
+     - Sign-off hold at FF, run cts-03f
    * - DR-21
      - An interface's port registers can be 200 um apart, yet their clock
        arrivals must stay within 5% of the period of their mean.

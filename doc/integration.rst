@@ -164,11 +164,39 @@ Hand-off views
 ==============
 
 Every view is built from the checkout by ``make``. None is kept in the
-repository.
+repository. ``make gds`` streams ``build/wcu/final.odb`` to
+``build/wcu/final.gds``, and ``make views`` writes ``wcu.v``, ``wcu_pwr.v``
+(every instance with its supply pins), ``wcu.lef``, ``wcu_func.sdc``,
+``wcu_shift.sdc``, ``wcu_slow.spef``, ``wcu_fast.spef``, ``wcu_slow.lib`` and
+``wcu_fast.lib`` into ``build/wcu/views``. ``make layout-report`` writes the
+layout report to ``build/wcu/reports/layout_report.rpt``.
 
-The flow reaches placement so far, so none of these views can be built yet.
-The SDC files are committed in ``constraints/``. The make targets of the other
-views come with the routing and hand-off stages.
+The kit has no layout for the fakeram macros, so the ten SRAMs are empty cells
+in the GDS and must be treated as black boxes. The GDS is kept only if it holds
+every instance and every via cut of the database.
+
+OpenROAD would copy the floorplan's routing blockages into the abstract and
+close the reserved tracks and the keep-out, so the flow keeps its pins and
+writes the obstructions itself. Each layer from M1 to M9 is covered to the die
+edge, except the keep-out on M1 to M7, a band 0.048 um to either side of each
+reserved track on M6 and M7, and one routing pitch around each pin. The M6 and
+M7 obstructions carry a design-rule width of 0.032 um, so a chip wire on a
+reserved track needs only the minimum spacing to them.
+
+The committed SDC files take their port budgets from sign-off helpers that an
+integrator does not have. The hand-off SDC files are the same constraints
+written back out from the final database, each budget given against a named
+register clock pin (``-reference_pin``), in ps and fF. They read in any STA
+session that has ``wcu.v``. The kit has one RC model, so both SPEF files hold
+the same extraction.
+
+Each Liberty view is written in a session with only its corner loaded, because
+with both loaded the fast view would get the slow clock-to-output. The views
+come from the functional constraints without driving cells, since the chip
+times its own drivers, and with ``scan_en`` free, so they carry the scan ports
+and the chip's case analysis picks the mode. They carry no derating, and their
+supplies are pg_pins. ``make views PARASITICS=estimated`` gives views from an
+unrouted database, for early top-level work only.
 
 .. list-table::
    :header-rows: 1

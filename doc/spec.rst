@@ -727,9 +727,12 @@ and M7 tracks only, and only the leaf nets, from the last buffer or clock gate t
 the sinks, run lower. On a net above the leaf level, pin access is the via stack
 over a pin and any wire on M1 to M5 within 1 um of that pin. The layout report
 counts all other wire below M6 on such nets as a fault. The SRAM clock pins are
-sinks of the ordinary flop tree, with no macro tree of their own. Each bank's
-request registers sit on the same leaf as the SRAM clock pin, which lets
-placement rather than delay buffers meet the 50 ps SRAM hold (DR-20). The port
+sinks of the ordinary flop tree, with no macro tree of their own. Each SRAM
+and its ungated request registers share one leaf buffer, placed at the SRAM
+clock pin and tapped two levels above the flop leaves. That leaf is balanced
+to arrive 40 ps ahead of the flop leaves, so the 50 ps SRAM hold against the
+write-data registers is met by the clock, and only the request registers'
+own paths into the SRAM need hold delay (DR-20). The port
 registers of one interface lie up to 200 um apart, so the tree must balance
 them explicitly (DR-21).
 

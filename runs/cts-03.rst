@@ -108,7 +108,9 @@ Insertion delay misses 350 ps in every run, and the flop spread of
 ``cts-03f`` (108 ps) is over the 80 ps skew target, with the tail above the
 90th percentile. The clock reports here are at placement parasitics with
 clock wires on M5. ``cts-03b`` to ``cts-03f`` ran at four threads, the count
-that the flow now pins for this stage. The balance pads early leaves up
+that the flow now pins for this stage. ``cts-03a`` to ``cts-03e`` ran from
+working-tree versions of ``flow/cts.tcl`` on commit 0be4b9e, and only the
+script of ``cts-03f`` is committed (f9dc301). The balance pads early leaves up
 to the 90th percentile, so it trades insertion for skew and hold. Hold after
 repair is slightly negative in every run because ``detailed_placement`` moves
 the new buffers after the repair. The remaining violations are left to the

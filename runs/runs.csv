@@ -23,3 +23,11 @@ cts-02h,2026-12-24,c413fe9,clock tree,-0.008,-0.008,-0.040,,,29886,as cts-02g wi
 cts-02i,2026-12-24,c413fe9,clock tree,,,,,,,tree only with -no_insertion_delay; no delay buffers; flops 323 to 551 ps; SRAM pins 311 to 396 ps; 3540 hold endpoints under 10 ps at FF
 cts-02j,2026-12-24,c413fe9,clock tree,,,,,,,as cts-02i through the full script; stopped after the tree (STA-0341) because the script was edited while it ran
 cts-02k,2026-12-24,c413fe9,clock tree,-0.017,-0.061,-0.119,,,29440,as cts-02i through the full script; 12086 hold buffers; scan inputs in bank 1 still -119 ps at SS; not kept
+place-04,2026-12-24,0be4b9e,global route,0.069,0,-0.005,0,,27958,chains stitched by clock branch (126 pieces; 124 branch changes); GR WNS 0.068
+cts-03a,2026-12-24,0be4b9e,clock tree,-0.008,-0.008,-0.020,,,29200,tree of cts-02h on the chains by clock branch; 8534 hold buffers; hold TNS -0.053 ns
+cts-03b,2026-12-24,0be4b9e,clock tree,-0.003,-0.003,-0.035,,,29278,LVT tree; request registers on the SRAM's leaf net; leaf balance to the 90th percentile; 7191 hold buffers; flops 469 to 667 ps
+cts-03c,2026-12-24,0be4b9e,clock tree,0.002,0,-0.010,,,29140,as cts-03b with an SLVT tree; 5634 hold buffers; flops 409 to 547 ps
+cts-03d,2026-12-24,0be4b9e,clock tree,0.002,0,-0.004,,,30243,SRAM leaf buffer at the centre of its sinks; 20742 hold buffers on SRAM write data; not kept
+cts-03e,2026-12-24,0be4b9e,clock tree,,,,,,,SRAM leaf two levels up and 40 ps early; wire to the SRAM clock pin 119 ps; stopped in hold repair at -135 ps
+cts-03f,2026-12-24,f9dc301,clock tree,0.002,0,-0.009,,,28892,SRAM leaf buffer at the SRAM clock pin; 2204 hold buffers; flops 385 to 493 ps; SRAM pins 362 to 430 ps; kept as cts.odb
+route-01a,2026-12-24,0be4b9e,detailed route,,,,0,,,from cts-03c; after GR repair setup +5.2 ps and hold +1.7 ps; stopped in detailed routing for cts-03f

@@ -9,6 +9,9 @@ all: place
 
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
+include flow/report.mk
+include flow/signoff.mk
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb

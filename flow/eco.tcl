@@ -55,13 +55,32 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $reports/eco_before_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.rpt
 
+# Ports without a buffer
+# Every port that switches gets a buffer (an inverter serves too) between it
+# and the logic. A port keeps its net, and the logic moves to a new one.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk clk_reg}} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [[[$iterm getInst] getMaster] getName]
+  }
+  if {[llength $cells] > 0 && [llength [lsearch -all -regexp -not $cells {^(BUF|INV)}]] > 0} {
+    lappend unbuffered $bterm
+  }
+}
+puts "ports without a buffer: [llength $unbuffered]"
+
 # Repair
 # scan_en is free, as in the earlier stages, so that shift paths are
 # repaired too. Cells that were placed before stay where they are, and only
 # new and resized cells move in legalization.
 set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts "slew, capacitance and fanout violations: $violators"
-if {$setup < 0 || $hold < 0 || $violators} {
+if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
   unset_case_analysis [get_ports scan_en]
   remove_fillers
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
@@ -76,7 +95,31 @@ if {$setup < 0 || $hold < 0 || $violators} {
     }
   }
 
-  repair_design
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach bterm $unbuffered {
+    set name [$bterm getName]
+    set port_net [$bterm getNet]
+    set logic_net [odb::dbNet_create $block "${name}_logic"]
+    foreach iterm [$port_net getITerms] {
+      $iterm connect $logic_net
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_port_buffer"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $logic_net
+    } else {
+      [$buffer findITerm A] connect $logic_net
+      [$buffer findITerm Y] connect $port_net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+
+  # Sign-off extracts again and reads slews up to 10% higher than this
+  # session, so repair keeps a margin.
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 2 -verbose
   repair_timing -hold -hold_margin 4 -verbose
   detailed_placement

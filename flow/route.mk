@@ -39,13 +39,33 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha
 	  $(ROUTE_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Timing ECO
-# The routed database is extracted in a session of its own first.
-$(BUILD_DIR)/eco.sha: $(BUILD_DIR)/route.odb FORCE
+# Two rounds: the second mends what the rerouting of the first moved. Each
+# round extracts its input database in a session of its own first.
+$(BUILD_DIR)/eco1.sha: $(BUILD_DIR)/route.odb FORCE
 	$(call content_hash,$@,$< flow/extract.tcl flow/eco.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.sha
+$(BUILD_DIR)/eco1.odb: $(BUILD_DIR)/eco1.sha
 	ROUTE_ODB=$(BUILD_DIR)/route.odb ROUTE_SPEF=$(BUILD_DIR)/route.spef \
-	  $(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/extract.log; test $${PIPESTATUS[0]} -eq 0
+	  $(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/extract1.log; test $${PIPESTATUS[0]} -eq 0
 	ROUTE_ODB=$(BUILD_DIR)/route.odb ROUTE_SPEF=$(BUILD_DIR)/route.spef FINAL_ODB=$@ \
-	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports \
-	  $(ROUTE_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports/eco1 \
+	  $(ROUTE_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco1.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/eco2.sha: $(BUILD_DIR)/eco1.odb FORCE
+	$(call content_hash,$@,$< flow/extract.tcl flow/eco.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco2.sha
+	ROUTE_ODB=$(BUILD_DIR)/eco1.odb ROUTE_SPEF=$(BUILD_DIR)/eco1.spef \
+	  $(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/extract2.log; test $${PIPESTATUS[0]} -eq 0
+	ROUTE_ODB=$(BUILD_DIR)/eco1.odb ROUTE_SPEF=$(BUILD_DIR)/eco1.spef FINAL_ODB=$@ \
+	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports/eco2 \
+	  $(ROUTE_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco2.log; test $${PIPESTATUS[0]} -eq 0
+
+# Pictures of the final layout and of the global-route congestion
+.PHONY: pictures
+pictures: $(BUILD_DIR)/final.odb $(BUILD_DIR)/groute.odb
+	PICTURE_ODB=$(BUILD_DIR)/final.odb PICTURE_KIND=layout PICTURE_DIR=$(BUILD_DIR)/pictures \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/pictures.tcl
+	PICTURE_ODB=$(BUILD_DIR)/groute.odb PICTURE_KIND=congestion PICTURE_DIR=$(BUILD_DIR)/pictures \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/pictures.tcl
+	ls -l $(BUILD_DIR)/pictures

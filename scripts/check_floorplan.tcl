@@ -57,6 +57,41 @@ proc parts_of {sbox} {
   return $parts
 }
 
+# Layer and centre line of each routed segment of a net, read with the wire
+# decoder, because this build's Tcl interface has no dbWire getShapes
+set decoder [odb::dbWireDecoder]
+proc wire_segments {wire} {
+  set decoder $::decoder
+  $decoder begin $wire
+  set segments {}
+  set layer ""
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] == 2} {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        lappend segments [list $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+      } else {
+        lappend segments [list $layer {*}$point {*}$point]
+      }
+      set last $point
+    }
+  }
+  return $segments
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_x1 [$die xMax]
@@ -175,12 +210,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      if {[[$shape getTechLayer] getName] in $low_layers && [overlaps $keepout {*}[box_of $shape]]} {
-        lappend shapes "[$net getName] [[$shape getTechLayer] getName]"
+    foreach segment [wire_segments $wire] {
+      if {[lindex $segment 0] in $low_layers && [overlaps $keepout {*}[lrange $segment 1 4]]} {
+        lappend shapes "[$net getName] [lindex $segment 0]"
       }
     }
   }
@@ -352,8 +384,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+    foreach segment [wire_segments $wire] {
+      if {[[$tech findLayer [lindex $segment 0]] getRoutingLevel] > 7} {
         lappend high_signal [$net getName]
         break
       }

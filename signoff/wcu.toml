@@ -23,10 +23,37 @@ sdc = ["constraints/wcu_func.sdc"]
 name = "shift"
 sdc = ["constraints/wcu_shift.sdc"]
 
+# AXI4-Lite bits that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+         "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+         "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word aligned and at most 13 bits wide, so the byte offset, the upper data bits and their strobes are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["pwr_fail"]
 reason = "power-fail input from the supply monitor, asynchronous to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta"]
+modes = ["func"]
+reason = "core reset from the chip's reset controller, synchronized to clk on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_register_reset.meta"]
+modes = ["func"]
+reason = "register reset from the chip's reset controller, synchronized to clk_reg on assertion and release"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,121 @@
+# Sign-off of the final layout: the signoff run and the project's own checks
+
+.PHONY: signoff clock-tree clock-tree-bad vt-mix vt-mix-bad \
+  check-floorplan-final check-floorplan-final-bad scan-shift-final scan-shift-final-bad
+
+SIGNOFF     ?= signoff
+FINAL_ODB   ?= $(BUILD_DIR)/final.odb
+SIGNOFF_OUT ?= build/signoff
+OWN_LOG_DIR := $(SIGNOFF_OUT)/own
+
+# Typical corner for the clock tree check. The SRAM macros have one view,
+# which serves every corner.
+TYPICAL_LIBS = $(call cell_libs,TT) $(MACRO_LIBS)
+export TYPICAL_LIBS
+
+# Floorplan and scan on the final database
+FINAL_CHECK_RUN = PLACED_ODB=$(FINAL_ODB) SYNTH_NETLIST=$(BUILD_DIR)/synth.v \
+  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+check-floorplan-final: $(FINAL_ODB)
+	$(FINAL_CHECK_RUN)
+
+check-floorplan-final-bad: $(FINAL_ODB)
+	@mkdir -p $(BUILD_DIR)/reports
+	@if CHECK_CASE=tests/cases/floorplan_rotated_bank.tcl $(FINAL_CHECK_RUN) > $(BUILD_DIR)/reports/check_floorplan_final_bad.log 2>&1; then \
+	  echo "check-floorplan passed a rotated bank on the final database"; exit 1; \
+	fi
+	@grep "^FAIL  macro" $(BUILD_DIR)/reports/check_floorplan_final_bad.log
+	@echo "check-floorplan failed on the rotated bank, as it must"
+
+scan-shift-final: $(FINAL_ODB)
+	BUILD_DIR=$(BUILD_DIR)/scan_final FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_check.sh $<
+
+scan-shift-final-bad: $(FINAL_ODB)
+	@mkdir -p $(BUILD_DIR)/reports
+	@if BUILD_DIR=$(BUILD_DIR)/scan_final_bad FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_check.sh --bad tests/cases/scan_broken_chain.tcl $< \
+	  > $(BUILD_DIR)/reports/scan_shift_final_bad.log 2>&1; then \
+	  echo "scan-shift passed a broken chain on the final database"; exit 1; \
+	fi
+	@grep "chain 7 is broken" $(BUILD_DIR)/reports/scan_shift_final_bad.log
+	@grep "^SCAN chain 7 .*FAIL" $(BUILD_DIR)/reports/scan_shift_final_bad.log
+	@echo "scan-shift failed on the broken chain, as it must"
+
+# Clock trees at every corner
+CLOCK_CORNERS     := slow fast typical
+CLOCK_CHECK_RUN    = FINAL_ODB=$(FINAL_ODB) FUNC_SDC=constraints/wcu_func.sdc \
+  $(OPENROAD_RUN) scripts/clock_tree_check.tcl
+
+clock-tree: $(FINAL_ODB)
+	@mkdir -p $(BUILD_DIR)/reports
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner $(CLOCK_CHECK_RUN) 2>&1 | tee $(BUILD_DIR)/reports/clock_tree_$$corner.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# A port register of rd0_ clocked late through delay cells must fail the
+# check, on that interface and register. One corner is enough to show it.
+clock-tree-bad: $(FINAL_ODB)
+	@mkdir -p $(BUILD_DIR)/reports
+	@log=$(BUILD_DIR)/reports/clock_tree_bad.log; \
+	if CHECK_CASE=tests/cases/clock_tree_late_sink.tcl CLOCK_CORNER=slow $(CLOCK_CHECK_RUN) > $$log 2>&1; then \
+	  echo "clock-tree passed a late port register"; exit 1; \
+	fi; \
+	register=$$(sed -n 's/^clock_tree_late_sink: .* in front of //p' $$log); \
+	if [ -z "$$register" ]; then \
+	  tail -n 20 $$log; echo "the late sink case did not run"; exit 1; \
+	fi; \
+	grep "^FAIL  rd0_ spread" $$log | grep -F -- "$$register" || { \
+	  grep "^FAIL" $$log; echo "clock-tree failed, but not on the late register $$register"; exit 1; }
+	@echo "clock-tree failed on the late rd0_ port register, as it must"
+
+# Threshold-voltage mix
+VT_CHECK_RUN = FINAL_ODB=$(FINAL_ODB) $(OPENROAD_RUN) scripts/vt_mix_check.tcl
+
+vt-mix: $(FINAL_ODB)
+	$(VT_CHECK_RUN)
+
+vt-mix-bad: $(FINAL_ODB)
+	@mkdir -p $(BUILD_DIR)/reports
+	@if CHECK_CASE=tests/cases/vt_mix_slvt_excess.tcl $(VT_CHECK_RUN) > $(BUILD_DIR)/reports/vt_mix_bad.log 2>&1; then \
+	  echo "vt-mix passed 30% SLVT"; exit 1; \
+	fi
+	@grep "^FAIL  slvt share" $(BUILD_DIR)/reports/vt_mix_bad.log
+	@echo "vt-mix failed on the SLVT share, as it must"
+
+# Sign-off
+# signoff exits 0 for SIGNOFF OPEN, where every failure is on the pending
+# list. Each own check runs in a make of its own, so that one failure does not
+# stop the others. OWN_MAKEFILES passes -f files to those makes where the
+# Makefile does not include this fragment.
+OWN_MAKEFILES ?=
+OWN_CHECKS := check-floorplan-final check-floorplan-final-bad scan-shift-final scan-shift-final-bad \
+  reset-x reset-x-bad clock-tree clock-tree-bad vt-mix vt-mix-bad layout-report layout-report-bad
+
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
+	@mkdir -p $(OWN_LOG_DIR)
+	@[ "$(abspath $(BUILD_DIR))" = "$(abspath build/wcu)" ] || echo "note: signoff/wcu.toml reads build/wcu, not $(BUILD_DIR)"
+	@rm -f $(OWN_LOG_DIR)/*.log $(OWN_LOG_DIR)/results.txt $(OWN_LOG_DIR)/signoff_run.status
+	$(SIGNOFF) run signoff/wcu.toml --out $(SIGNOFF_OUT)/wcu 2>&1 | tee $(OWN_LOG_DIR)/signoff_run.log; \
+	  echo $${PIPESTATUS[0]} > $(OWN_LOG_DIR)/signoff_run.status
+	@mkdir -p $(OWN_LOG_DIR); \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $(OWN_MAKEFILES) $$check > $(OWN_LOG_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$check $$verdict" >> $(OWN_LOG_DIR)/results.txt; \
+	  echo "$$check: $$verdict, log in $(OWN_LOG_DIR)/$$check.log"; \
+	done
+	@status=0; \
+	echo; printf '%-28s %s\n' check result; \
+	run_status=$$(cat $(OWN_LOG_DIR)/signoff_run.status 2>/dev/null || echo none); \
+	verdict=$$(grep '^SIGNOFF ' $(OWN_LOG_DIR)/signoff_run.log 2>/dev/null | tail -n 1); \
+	if [ "$$run_status" = 0 ] && [ -n "$$verdict" ]; then result=PASS; else result=FAIL; status=1; fi; \
+	printf '%-28s %s\n' "signoff run" "$$result (exit $$run_status)"; \
+	for check in $(OWN_CHECKS); do \
+	  result=$$(awk -v check=$$check '$$1 == check {print $$2}' $(OWN_LOG_DIR)/results.txt 2>/dev/null); \
+	  [ "$$result" = PASS ] || status=1; \
+	  printf '%-28s %s\n' $$check "$${result:-FAIL (not run)}"; \
+	done; \
+	echo "$${verdict:-signoff run gave no verdict}"; \
+	exit $$status

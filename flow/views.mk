@@ -1,0 +1,122 @@
+# GDS and hand-off views, after flow/flow.mk
+
+.PHONY: gds views
+
+PYTHON_EXE ?= python3
+KLAYOUT    ?= klayout
+STA        ?= sta
+
+# Run an OpenROAD script into its log, and remove the stage's outputs if it
+# fails, so that a half-written view is never taken as up to date. Warnings of
+# objects not found (a constraint that matches nothing) count as failures.
+define openroad_stage
+$(OPENROAD_RUN) $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq 0 || { rm -f $(3); exit 1; }
+@if grep -E '^\[(ERROR|WARNING) [A-Z]+-[0-9]+\].* not found' $(2); then rm -f $(3); exit 1; fi
+endef
+
+# GDS
+# The fakeram macros have no layout in the kit and stay empty cells, and any
+# other empty cell stops the stage.
+GDS_WORK        := $(BUILD_DIR)/gds
+GDS_LIBRARIES   := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := (fakeram_256x128|fakeram7_2048x39)\Z
+GDS_SETTINGS    := GDS_LIBRARIES GDS_ALLOW_EMPTY
+GDS_SCRIPTS     := flow/gds.tcl flow/gds_check.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                   $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py
+
+gds: $(BUILD_DIR)/final.gds
+	@ls -l $<
+	@grep '^GDS' $(GDS_WORK)/check.log
+
+$(GDS_WORK)/gds.sha: $(BUILD_DIR)/final.odb FORCE
+	$(call content_hash,$@,$< $(GDS_SCRIPTS) $(GDS_LIBRARIES),$(LIBRARY_SETTINGS) $(GDS_SETTINGS))
+
+# The technology file names its LEFs relative to the DEF's folder. KLayout
+# drops the vias of a LEF it cannot find with a warning only, so gds_check.py
+# counts the cuts of every layer against the database.
+# The keep-out's placement blockage is left out of the stream, because KLayout
+# would draw it on a spare layer of its own choosing.
+$(BUILD_DIR)/final.gds: $(GDS_WORK)/gds.sha
+	rm -f $(GDS_WORK)/wcu.gds
+	FINAL_ODB=$(BUILD_DIR)/final.odb GDS_DEF=$(GDS_WORK)/wcu.def GDS_COUNTS=$(GDS_WORK)/counts.txt \
+	  $(call openroad_stage,flow/gds.tcl,$(GDS_WORK)/def.log,$(GDS_WORK)/counts.txt)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(GDS_WORK)/wcu.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(GDS_WORK)
+	sed -i 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' $(GDS_WORK)/wcu.lyt
+	grep -q '<produce-placement-blockages>false<' $(GDS_WORK)/wcu.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=wcu -rd in_def=$(GDS_WORK)/wcu.def \
+	  -rd in_files="$(GDS_LIBRARIES)" -rd seal_file= -rd out_file=$(GDS_WORK)/wcu.gds \
+	  -rd tech_file=$(GDS_WORK)/wcu.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(GDS_WORK)/stream.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $(GDS_WORK)/stream.log && ! grep '^\[ERROR\]' $(GDS_WORK)/stream.log
+	$(PYTHON_EXE) flow/gds_check.py $(GDS_WORK)/wcu.gds $(GDS_WORK)/wcu.lyt $(GDS_WORK)/counts.txt \
+	  '$(GDS_ALLOW_EMPTY)' | tee $(GDS_WORK)/check.log; test $${PIPESTATUS[0]} -eq 0
+	mv -f $(GDS_WORK)/wcu.gds $@
+
+# Hand-off views
+# PARASITICS is "extracted" for the hand-off. "estimated" writes placement
+# estimates instead, for an early view from an unrouted database.
+PARASITICS ?= extracted
+VIEWS_DIR  := $(BUILD_DIR)/views
+VIEWS_WORK := $(BUILD_DIR)/views_work
+# The committed constraints source the sign-off helpers from here.
+SDC_HELPERS := /opt/signoff/sdc.tcl
+
+NETLIST_VIEWS := $(addprefix $(VIEWS_DIR)/,wcu.v wcu_pwr.v wcu_slow.spef wcu_fast.spef)
+SDC_VIEWS     := $(addprefix $(VIEWS_DIR)/,wcu_func.sdc wcu_shift.sdc)
+TIMING_VIEWS  := $(addprefix $(VIEWS_DIR)/,wcu_slow.lib wcu_fast.lib)
+ALL_VIEWS     := $(NETLIST_VIEWS) $(VIEWS_DIR)/wcu.lef $(SDC_VIEWS) $(TIMING_VIEWS)
+
+views: $(VIEWS_WORK)/readback.log
+	@cd $(VIEWS_DIR) && stat -c '%-14n %12s bytes' $(notdir $(ALL_VIEWS))
+	@grep -h -E '^(netlist|views|abstract|sdc|timing_model|readback)[: ]' $(addprefix $(VIEWS_WORK)/,netlist.log \
+	  abstract.log sdc_func.log sdc_shift.log lib_slow.log lib_fast.log readback.log)
+
+# The views are read back in OpenSTA with the kit's Liberty alone, as the chip
+# reads them.
+$(VIEWS_WORK)/readback.log: $(ALL_VIEWS) flow/views_readback.tcl
+	VIEWS_DIR=$(VIEWS_DIR) $(STA) -no_init -no_splash -threads $(NUM_CORES) -exit flow/views_readback.tcl \
+	  2>&1 | tee $@.new; test $${PIPESTATUS[0]} -eq 0
+	@if grep -E '^(Warning|Error).* not found' $@.new; then exit 1; fi
+	mv -f $@.new $@
+
+# Netlists and parasitics
+$(VIEWS_WORK)/netlist.sha: $(BUILD_DIR)/final.odb FORCE
+	$(call content_hash,$@,$< flow/views.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl,$(LIBRARY_SETTINGS) PARASITICS)
+
+$(NETLIST_VIEWS) &: $(VIEWS_WORK)/netlist.sha
+	FINAL_ODB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) PARASITICS=$(PARASITICS) \
+	  $(call openroad_stage,flow/views.tcl,$(VIEWS_WORK)/netlist.log,$(NETLIST_VIEWS))
+
+# Abstract
+$(VIEWS_WORK)/abstract.sha: $(BUILD_DIR)/final.odb FORCE
+	$(call content_hash,$@,$< flow/abstract.tcl,$(LIBRARY_SETTINGS))
+
+$(VIEWS_DIR)/wcu.lef: $(VIEWS_WORK)/abstract.sha
+	@mkdir -p $(VIEWS_DIR)
+	FINAL_ODB=$(BUILD_DIR)/final.odb ABSTRACT_LEF=$@ \
+	  $(call openroad_stage,flow/abstract.tcl,$(VIEWS_WORK)/abstract.log,$@)
+
+# Constraints
+$(VIEWS_WORK)/sdc.sha: $(BUILD_DIR)/final.odb $(VIEWS_DIR)/wcu_slow.spef $(VIEWS_DIR)/wcu_fast.spef FORCE
+	$(call content_hash,$@,$(filter-out FORCE,$^) constraints/wcu_func.sdc constraints/wcu_shift.sdc \
+	  $(SDC_HELPERS) flow/sdc.tcl,$(LIBRARY_SETTINGS))
+
+$(SDC_VIEWS) &: $(VIEWS_WORK)/sdc.sha
+	FINAL_ODB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) MODE_SDC=constraints/wcu_func.sdc \
+	  VIEW_SDC=$(VIEWS_DIR)/wcu_func.sdc $(call openroad_stage,flow/sdc.tcl,$(VIEWS_WORK)/sdc_func.log,$(SDC_VIEWS))
+	FINAL_ODB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) MODE_SDC=constraints/wcu_shift.sdc \
+	  VIEW_SDC=$(VIEWS_DIR)/wcu_shift.sdc $(call openroad_stage,flow/sdc.tcl,$(VIEWS_WORK)/sdc_shift.log,$(SDC_VIEWS))
+
+# Timing views
+$(VIEWS_WORK)/lib.sha: $(BUILD_DIR)/final.odb $(VIEWS_DIR)/wcu_slow.spef $(VIEWS_DIR)/wcu_fast.spef \
+                       $(VIEWS_DIR)/wcu_func.sdc FORCE
+	$(call content_hash,$@,$(filter-out FORCE,$^) flow/timing_model.tcl,$(LIBRARY_SETTINGS))
+
+$(TIMING_VIEWS) &: $(VIEWS_WORK)/lib.sha
+	FINAL_ODB=$(BUILD_DIR)/final.odb CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" CORNER_SPEF=$(VIEWS_DIR)/wcu_slow.spef \
+	  FUNC_SDC=$(VIEWS_DIR)/wcu_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_slow.sdc TIMING_MODEL=$(VIEWS_DIR)/wcu_slow.lib \
+	  $(call openroad_stage,flow/timing_model.tcl,$(VIEWS_WORK)/lib_slow.log,$(TIMING_VIEWS))
+	FINAL_ODB=$(BUILD_DIR)/final.odb CORNER=fast CORNER_LIBS="$(FAST_LIBS)" CORNER_SPEF=$(VIEWS_DIR)/wcu_fast.spef \
+	  FUNC_SDC=$(VIEWS_DIR)/wcu_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_fast.sdc TIMING_MODEL=$(VIEWS_DIR)/wcu_fast.lib \
+	  $(call openroad_stage,flow/timing_model.tcl,$(VIEWS_WORK)/lib_fast.log,$(TIMING_VIEWS))

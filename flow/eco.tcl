@@ -97,8 +97,10 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
 
   set dbu [$block getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  # Bus brackets stay out of the new names, because an escaped instance
+  # name does not match its SPEF entry in sign-off's power run.
   foreach bterm $unbuffered {
-    set name [$bterm getName]
+    set name [string map {[ _ ] {}} [$bterm getName]]
     set port_net [$bterm getNet]
     set logic_net [odb::dbNet_create $block "${name}_logic"]
     foreach iterm [$port_net getITerms] {

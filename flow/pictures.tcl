@@ -19,7 +19,7 @@ if {$::env(PICTURE_KIND) eq "congestion"} {
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    save_image -width 800 FOLDER/congestion.png
+    save_image -width 500 FOLDER/congestion.png
   }]
 } else {
   set pictures [string map [list FOLDER $folder] {
@@ -32,10 +32,10 @@ if {$::env(PICTURE_KIND) eq "congestion"} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 800 FOLDER/layout.png
+    save_image -width 500 FOLDER/layout.png
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Nets/Clock" visible true
-    save_image -width 800 FOLDER/clock.png
+    save_image -width 500 FOLDER/clock.png
   }]
 }
 gui::show $pictures false

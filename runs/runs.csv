@@ -31,3 +31,11 @@ cts-03d,2026-12-24,0be4b9e,clock tree,0.002,0,-0.004,,,30243,SRAM leaf buffer at
 cts-03e,2026-12-24,0be4b9e,clock tree,,,,,,,SRAM leaf two levels up and 40 ps early; wire to the SRAM clock pin 119 ps; stopped in hold repair at -135 ps
 cts-03f,2026-12-24,f9dc301,clock tree,0.002,0,-0.009,,,28892,SRAM leaf buffer at the SRAM clock pin; 2204 hold buffers; flops 385 to 493 ps; SRAM pins 362 to 430 ps; kept as cts.odb
 route-01a,2026-12-24,0be4b9e,detailed route,,,,0,,,from cts-03c; after GR repair setup +5.2 ps and hold +1.7 ps; stopped in detailed routing for cts-03f
+route-01b,2026-12-24,f9dc301,detailed route,0.007,0,0.004,0,0,,from cts-03f; GR overflow 0; figures after GR repair (785 hold buffers); detailed route 0 violations in 28 min; stopped in fill (DPL-0050: no SLVT fillers); database lost
+route-01c,2026-12-24,a2b6516,detailed route,,,,0,0,,from groute.odb of route-01b; 0 violations in 27 min; 831669 um; 875354 vias
+eco-01,2026-12-24,a2b6516,ECO,0.0128,0,0.0022,0,0,28983,extracted before: setup -42.9 ps, hold -5.0 ps; 12 VT swaps, 41 nets buffered, 140 hold buffers; 402 nets rerouted
+signoff-01,2026-12-24,a2b6516,sign-off,0.0128,0,0.0022,0,0,28983,SIGNOFF FAIL; timing, DRC, LVS, equivalence, gate simulation pass; IR drop 9.5%; clock-pin slew 299 ps at TT; 20 unbuffered ports; slew over on scan enable
+eco-02,2026-12-24,47e1940,ECO,-0.0064,-0.0283,-0.0044,0,0,,first ECO round: 50 port buffers; slew margin 20%; 223 nets buffered; 148 hold buffers; 904 nets rerouted; rerun with bracket-free names at bdf6dcd, same figures
+eco-03,2026-12-24,47e1940,ECO,0.0186,0,0.0040,0,0,,second ECO round from eco-02: 17 hold buffers; 59 nets rerouted; rerun with bracket-free names at bdf6dcd, same figures
+signoff-02,2026-12-24,47e1940,sign-off,0.0137,0,0.0040,0,0,29015,SIGNOFF FAIL; port buffers pass; slew over on 14 scan-enable pins at FF; power and IR stopped on bracketed instance names; 66 nets without full parasitics
+signoff-03,2026-12-24,bdf6dcd,sign-off,0.0137,0,0.0040,0,0,29015,SIGNOFF OPEN; 25 checks pass; open: IR drop 9.5% on VDD, clock-pin slew 300 ps at TT and port skew 69.6 ps, slew over on 14 scan-enable pins; recorded to runs/signoff.csv

@@ -128,8 +128,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the four-state reset simulation and its failing case, synthesis and the
 flow through placement and a first global route, the floorplan check and its
 failing case, sign-off's early checks on the placed database, and
-`signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants`. It took
-27 minutes on 15 cores at commit 2a83bba.
+`signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants`. A clean
+checkout took 19 minutes on 15 cores at commit db7fcac.
 
 Other targets:
 

@@ -366,7 +366,8 @@ on assertion and on release.
        and completions that were accepted and not yet answered are lost with no
        response, and an offered descriptor is withdrawn without being taken.
    * - ``rst_n`` held low
-     - Nothing moves on the core ports. The register domain runs, and its AXI
+     - Nothing moves on the core ports. Every SRAM is held idle, with its chip enable
+       low. The register domain runs, and its AXI
        ready outputs for address and write data are low once it has seen the
        core reset (AXI access below).
    * - ``rst_n`` rises

@@ -566,7 +566,10 @@ state, the completion queue, the descriptor FIFO, the power-loss sequencer, the
 counters, the sticky bits and the injection arm. The SRAM contents are not
 cleared. After the release the arbiter sweeps all banks in parallel, one row per
 cycle for 256 cycles, writing empty buckets, and the core ports stay not ready until
-the sweep has finished. The ring starts empty, so its old words are not read. A
+the sweep has finished. The SRAM request registers are core flops too, so
+every SRAM has its chip enable low from the first ``clk`` edge of the core
+reset until the sweep starts, and no SRAM is read or written while the core is
+in reset. The ring starts empty, so its old words are not read. A
 core reset forgets all entries in the table. In the middle of a dump it stops
 the dump, and no DUMP_END is sent.
 
@@ -596,19 +599,40 @@ tied low in the RTL and driven by the stitched chains in the netlist.
 Floorplan
 =========
 
-The first outline is 210 x 235.5 um (49,455 um2), with (0, 0) at the lower left.
-It is fixed at RTL freeze for 52% utilization, taken as (synthesized cell area +
-macro area) / core area. If the design grows, the block gets wider, to at most
-1.4 times its height. Before freeze we size the middle band and the channels
-from the congestion of the first global route (DR-10). The coordinates below are
-nominal, and the floorplan script snaps them to the site and track grids.
+The outline is fixed at RTL freeze (a3aa7cf) for 52% utilization, taken as
+(synthesized cell area + macro area) / core area, with (0, 0) at the lower
+left. The frozen netlist has 8,517 um2 of synthesized cells (run place-02c)
+and the macros take 18,010 um2, so 52% is a core of 51,013 um2. We keep the
+plan's height of 235.44 um (870 rows and one row of inset at each edge) and
+round the core width up to whole sites: 4,022 sites, 217.188 um. With four
+sites of inset at each side the die is 217.62 x 235.44 um (51,236 um2), the
+core 51,017 um2, and the utilization 52.0%. The width is 0.92 times the height.
 
-The placed run place-02c uses a die of 210.006 x 235.440 um with the core inset
-by four sites and one row, which gives a core of 49,229 um2 and a utilization
-of 53.9% (8,517 um2 of synthesized cells and 18,010 um2 of macros). The first
-global route of that run had no overflow, and its congestion was highest in the
-middle band, so the band and the channels stay as planned. The outline becomes
-final at RTL freeze, which has not been declared yet.
+The floorplan script derives every macro position from the die and a few named
+widths, so a later outline moves them with it. Each macro is then moved by less
+than half a track, so that its pins lie on M4 tracks and under M5 tracks.
+
+=========================  ========  =================================================
+Width                      um        Use
+=========================  ========  =================================================
+West zone (from the core)  27.2      Port buffers, hash, arbiter, read response, and
+                                     the register block in its southern part
+Pair channel               21.5      Pins of two facing banks
+Back gap                   4.12      Between bank pairs, back to back
+Ring gap                   10.256    Middle band's east end to ring A
+Ring channel               12.07     Pins of ring B, facing ring A
+East channel               13.218    Descriptor FIFO, completion queue, flush pins
+                                     (what is left of the die width)
+=========================  ========  =================================================
+
+The first outline (210 x 235.44 um) had a 23.8 um west zone and an 8 um east
+channel. The first global route was most congested in the west half of the
+middle band and along the west zone, so the west zone gets 3.4 um of the
+7.6 um that the 52% outline adds. The rest goes to the east channel, which
+held the worst IR drop of run signoff-03 and now has room for two M5 strap
+pairs beside ring B. The pair channel is 21.5 um rather than the plan's 22 um,
+because then every macro's pin edge falls within 0.24 um of one phase of the
+5.376 um M5 strap pitch (Power grid below).
 
 .. list-table::
    :header-rows: 1
@@ -618,39 +642,37 @@ final at RTL freeze, which has not been declared yet.
      - x (um)
      - y (um)
      - Orientation
-   * - West zone with port buffers, hash, arbiter and read response
-       registers, register block in its southern part
-     - 0 to 22
-     - 0 to 235.5
+   * - West zone
+     - 0 to 27.4
+     - 0 to 235.44
      -
-   * - Banks 0 to 3 (south row), facing pairs around a shared 22 um pin
-       channel
-     - 24 to 139
-     - 2 to 86
+   * - Banks 0 to 3 (south row), facing pairs around a shared pin channel
+     - 27.4 to 141.4
+     - 2.0 to 86.0
      - R180, MX, R180, MX
    * - Middle band with crossbar, correction, compare, commit and retire logic
-     - 24 to 139
-     - 88 to 147.5
+     - 27.4 to 141.4
+     - 86.0 to 149.5
      -
    * - Banks 4 to 7 (north row), paired like the south row
-     - 24 to 139
+     - 27.4 to 141.4
      - 149.5 to 233.5
      - MY, R0, MY, R0
    * - Ring macro A
-     - 149.3 to 169.7
-     - 4 to 170.6
+     - 151.7 to 172.0
+     - 4.0 to 170.6
      - R0
-   * - Ring macro B, with a 12 um pin channel to macro A
-     - 181.7 to 202.0
-     - 4 to 170.6
+   * - Ring macro B, with the ring channel to macro A
+     - 184.1 to 204.4
+     - 4.0 to 170.6
      - R0
-   * - East channel with descriptor FIFO, completion queue and flush-side pins
-     - 202 to 210
-     - 4 to 200
+   * - East channel
+     - 204.4 to 217.6
+     - 0 to 205.2
      -
-   * - Process-monitor keep-out
-     - 180 to 210
-     - 205.5 to 235.5
+   * - Process-monitor keep-out (556 sites by 112 rows)
+     - 187.596 to 217.62
+     - 205.2 to 235.44
      -
 
 With these orientations each bank's pins point into its shared channel, and
@@ -683,10 +705,29 @@ and the stacks' M6 and M7 landings sit between them. The keep-out holds no grid
 shapes below M8. The static drop budget is 2% of the supply on each rail,
 assuming 6 mW for each bank SRAM and 4 mW for each ring SRAM.
 
-The M5 straps are 0.12 um wide on M5 tracks, VDD and VSS six tracks apart, with
-a pair every 5.376 um. The M8 and M9 straps are 1.6 um wide with 8.4 um between
-VDD and VSS and a pair every 20 um. Each M5 to M8 stack is a single cut per
-level, with its M6 and M7 landings on the nearest free tracks (k mod 4 = 0).
+Each rail gets the 2% budget (14 mV at 0.7 V). The workload run of
+signoff-03 drew 103.7 mW at TT, of which the specification assigns 56 mW to the
+SRAMs, so the logic draws about 48 mW, or 0.93 mW for each 1,000 um2 of core.
+The M8 and M9 straps are 1.6 um wide with 8.4 um between VDD and VSS and a pair
+every 20 um, so every 20 x 20 um tile of the core has one VDD and one VSS
+crossing of M8 and M9, and each crossing carries at most about 0.4 mA (0.37 mW
+of logic at 0.7 V, plus a share of an SRAM). The M5 straps are 0.12 um wide on
+M5 tracks, VDD and VSS six tracks apart, with a pair every 5.376 um, so no
+standard cell is more than 2.7 um along its M1 and M2 rails from a strap, and a
+strap carries about 50 uA between two M8 straps. Each crossing of an M5 strap
+with an M8 strap of its net gets single-cut stacks on every free M6 track
+inside the M8 strap (five or six stacks), with the M6 and M7 landings on the
+nearest free tracks (*k* mod 4 = 0).
+
+Two rules place the straps. The M5 offset is derived from the SRAM pin edges:
+no strap runs within 1.9 um of a pin edge, so the router can still reach every
+pin from M5, and the script stops if one does. The M8 and M9 straps run to the
+die edge. Left to itself pdngen ended each net's M8 straps at the other net's
+outer M9 straps, so in signoff-03 the east channel and the west edge had no
+VDD stacks and were fed over the M1 and M2 rails alone, which gave the 66.6 mV
+(9.5%) drop of that run. The grid is judged at placement with OpenROAD's own
+analysis (``make ir-place``) against a goal of 1.6% on each rail, before the
+clock tree, and sign-off's IR check judges the final layout.
 
 Reserved tracks
 ---------------

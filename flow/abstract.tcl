@@ -198,6 +198,79 @@ foreach box [$master getObstructions] {
     incr rule_width
   }
 }
+
+# Openings as read back
+# Every reserved track from the block's track grid must be clear of
+# obstruction by half a wire plus the spacing along the whole die, and the
+# keep-out, taken from the placement blockage, must be clear on M1 to M7.
+set keepout_box {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepout_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[llength $keepout_box] != 1} {
+  error "abstract: [llength $keepout_box] placement blockages in the database, the keep-out is one"
+}
+lassign [lindex $keepout_box 0] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set faults 0
+set open_tracks [dict create]
+foreach name {M6 M7} {
+  set layer [$tech findLayer $name]
+  set grid [$block findTrackGrid $layer]
+  if {$name eq "M6"} {
+    lassign [$grid getGridPatternY 0] origin count step
+    set length [$die dy]
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+    set length [$die dx]
+  }
+  set band [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set closed [dict create]
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne $name} {
+      continue
+    }
+    if {$name eq "M6"} {
+      set low [$box yMin]
+      set high [$box yMax]
+    } else {
+      set low [$box xMin]
+      set high [$box xMax]
+    }
+    set first [expr {max(0, int(ceil(double($low - $band - $origin) / $step)))}]
+    for {set k $first} {$origin + $k * $step < $high + $band} {incr k} {
+      set centre [expr {$origin + $k * $step}]
+      if {$k % 4 == 2 && $centre > $low - $band && $centre < $high + $band} {
+        dict set closed $k 1
+      }
+    }
+  }
+  set total 0
+  for {set k 2} {$origin + $k * $step < $length} {incr k 4} {
+    incr total
+  }
+  dict for {k value} $closed {
+    incr faults
+    if {$faults <= 10} {
+      puts "abstract: reserved $name track $k at [um [expr {$origin + $k * $step}]] is obstructed"
+    }
+  }
+  dict set open_tracks $name [expr {$total - [dict size $closed]}]
+  puts "abstract $name: [dict get $open_tracks $name] of $total reserved tracks open"
+}
+foreach box [$master getObstructions] {
+  set name [[$box getTechLayer] getName]
+  if {$name in {M1 M2 M3 M4 M5 M6 M7} && [$box xMin] < $keepout_x1 && [$box xMax] > $keepout_x0 &&
+      [$box yMin] < $keepout_y1 && [$box yMax] > $keepout_y0} {
+    incr faults
+    puts "abstract: $name obstruction [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] reaches into the keep-out"
+  }
+}
+if {$faults > 0} {
+  error "abstract: $faults obstructions over reserved tracks or the keep-out"
+}
+puts "abstract keep-out [um $keepout_x0] [um $keepout_y0] [um $keepout_x1] [um $keepout_y1] open on M1 to M7"
+
 puts "abstract $::env(ABSTRACT_LEF): $ports pins, [llength [$master getObstructions]] obstruction rectangles\
   ($rule_width with a design-rule width)"
 odb::dbDatabase_destroy $check_db

@@ -151,6 +151,11 @@ proc source_registers {iterm depth} {
   return [lsort -unique $registers]
 }
 
+# Only registers within 25 um of the SRAM clock pin join its leaf. Far ones
+# stretched the leaf net to 300 ps edges at TT, so they stay on their own
+# leaves, and hold repair pads their paths into the SRAM instead.
+set sram_leaf_reach 25
+
 # The registers move first and the buffers go in once the estimate has seen
 # the moves, because insert_buffer stops on parasitics that are out of date.
 set moved 0
@@ -168,9 +173,14 @@ foreach macro_inst [$block getInsts] {
     }
   }
   set loads [list $clock_pin]
+  set pin_box [$clock_pin getBBox]
   foreach inst [lsort -unique $registers] {
     set clock [$inst findITerm CLK]
     if {[gated [$clock getNet]] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) > $sram_leaf_reach * $dbu} {
       continue
     }
     if {[$clock getNet] ne $leaf} {
@@ -366,6 +376,53 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $reports/cts_setup_unrepaired.rpt
+
+# Clock nets
+# Every net from the clock ports down to the register and SRAM clock pins is
+# typed CLOCK, so that the global router keeps the nets above the leaves on
+# M6 and M7, and marked dont_touch, so that no repair buffers them. Nets made
+# by the tree's own wire repair came out as signal nets before.
+proc clock_network {} {
+  set nets {}
+  set queue {}
+  foreach port {clk clk_reg} {
+    lappend queue [[$::block findBTerm $port] getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets $net]} {
+      continue
+    }
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set passes [expr {([string match ICG* $master] && $pin eq "CLK") || \
+        ([regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A")}]
+      if {!$passes} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+set clock_nets [clock_network]
+foreach net $clock_nets {
+  $net setSigType CLOCK
+  $net setDoNotTouch 1
+}
+puts "clock nets typed CLOCK and dont_touch: [llength $clock_nets]"
 
 # Repair
 # As in placement, scan_en is free during repair so that the shift paths into

@@ -13,6 +13,16 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(ROUTE_ODB)
 
+# Extracted parasitics
+# Extraction drops the router's patch wires from the database in memory, so
+# the routed database is extracted in a session of its own (extract.tcl) and
+# this one only reads the result. The kit has one set of extraction rules,
+# so both corners read the same SPEF. It is read before the constraints,
+# because the port budgets take their reference register from the clock
+# arrivals when the SDC is read.
+read_spef -corner slow $::env(ROUTE_SPEF)
+read_spef -corner fast $::env(ROUTE_SPEF)
+
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -28,14 +38,6 @@ foreach inst [$block getInsts] {
     dpl::set_padding_inst $inst 1 1
   }
 }
-
-# Extracted parasitics
-# Extraction drops the router's patch wires from the database in memory, so
-# the routed database is extracted in a session of its own (extract.tcl) and
-# this one only reads the result. The kit has one set of extraction rules,
-# so both corners read the same SPEF.
-read_spef -corner slow $::env(ROUTE_SPEF)
-read_spef -corner fast $::env(ROUTE_SPEF)
 
 proc timing_summary {label file} {
   set setup [worst_slack -max]
@@ -169,6 +171,9 @@ check_placement -verbose
 write_db $::env(FINAL_ODB)
 
 # Timing of the final database
+foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $reports/eco_final.spef

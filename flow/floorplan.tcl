@@ -19,21 +19,27 @@ proc um {value} {
 }
 
 # Outline
-# The die is the plan's 210 x 235.5 um snapped to whole sites and rows. The
-# core sits four sites and one row inside it, so the outer rails keep their
+# 52% of the frozen netlist's synthesized cells (8,517 um2) and the macros
+# (18,010 um2) is a core of 51,013 um2. At the plan's height of 235.44 um (872
+# rows with the inset) that is a core of 4,022 sites, 217.188 um. The core
+# sits four sites and one row inside the die, so the outer rails keep their
 # vias and the pins have room at the edge.
-set die_width 210.006
-set die_height 235.44
+set site_width 0.054
+set row_height 0.27
+set core_sites 4022
+set core_rows 870
+set die_width [expr {($core_sites + 8) * $site_width}]
+set die_height [expr {($core_rows + 2) * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0.216 0.27 [expr {$die_width - 0.216}] [expr {$die_height - 0.27}]]
+  -core_area [list [expr {4 * $site_width}] $row_height [expr {$die_width - 4 * $site_width}] [expr {$die_height - $row_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Keep-out
 # The process monitor sits in the north-east corner. Its box is widened to
-# whole rows and sites, so it is 30.024 x 30.24 um. The row just below it is
+# whole rows and sites (556 sites, 112 rows), so it is 30.024 x 30.24 um. The row just below it is
 # cut as well, because that row's top rail would reach 9 nm into the box.
-set keepout {179.982 205.2 210.006 235.44}
+set keepout [list [expr {$die_width - 556 * $site_width}] [expr {$die_height - 112 * $row_height}] $die_width $die_height]
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 
 foreach row [$block getRows] {
@@ -58,58 +64,100 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 
 # Macros
 # Unturned, each macro has its pins on its west edge on M4, with rd_out at
-# the bottom.
-# Positions are the plan's, moved by up to 0.05 um so that every pin lies on
-# an M4 track and under an M5 track. The south row is R180, MX, R180, MX and
-# the north row MY, R0, MY, R0, so each pair faces its 22 um pin channel and
-# rd_out faces the middle band.
-set bank_places {
-  {24.008  1.992   R180}
-  {62.736  1.992   MX}
-  {83.576  1.992   R180}
-  {122.304 1.992   MX}
-  {24.008  149.52  MY}
-  {62.736  149.52  R0}
-  {83.576  149.52  MY}
-  {122.304 149.52  R0}
-}
-# Ring B's pins face A across a 12.07 um channel.
-set ring_places {
-  {149.28 3.984 R0}
-  {181.68 3.984 R0}
-}
+# the bottom. The south bank row is R180, MX, R180, MX and the north row MY,
+# R0, MY, R0, so each pair faces its pin channel and rd_out faces the middle
+# band. Ring B's pins face A across the ring channel.
+#
+# Columns are laid out west to east from these widths. The first outline had
+# a 23.8 um west zone and an 8 um east channel. The 52% outline adds 7.6 um:
+# 3.4 um to the west zone, whose port logic and the band's west half were the
+# most congested in the first global route, and the rest to the east channel,
+# which carries the flush side and needs room for grid straps beside ring B.
+# The pair channel of 21.5 um puts every macro's pin edge at nearly the same
+# phase of the 5.376 um M5 strap pitch, so one strap offset keeps all pin
+# edges clear.
+set west_zone 27.2
+set pair_channel 21.5
+set back_gap 4.12
+set ring_gap 10.256
+set ring_channel 12.07
+set bank_row_inset 1.72
+set ring_inset 3.714
 
 proc macros_of {master_name} {
   set found {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found [$inst getName]
+      lappend found $inst
     }
   }
-  return [lsort -dictionary $found]
+  set named {}
+  foreach inst $found {
+    lappend named [list [$inst getName] $inst]
+  }
+  return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
 }
 
-proc place_macros {names places} {
-  if {[llength $names] != [llength $places]} {
-    error "found [llength $names] macros for [llength $places] places"
-  }
-  foreach name $names place $places {
-    lassign $place x y orient
-    set inst [$::block findInst $name]
-    $inst setOrient $orient
-    set box [$inst getBBox]
-    set origin [$inst getOrigin]
-    # setOrigin takes the master's origin, which moves with the orientation
-    set dx [expr {[lindex $origin 0] - [$box xMin]}]
-    set dy [expr {[lindex $origin 1] - [$box yMin]}]
-    $inst setOrigin [expr {[um $x] + $dx}] [expr {[um $y] + $dy}]
-    $inst setPlacementStatus FIRM
-    puts [format "macro %-40s %8.3f %8.3f %s" $name $x $y $orient]
-  }
+set banks [macros_of fakeram_256x128]
+set rings [macros_of fakeram7_2048x39]
+if {[llength $banks] != 8 || [llength $rings] != 2} {
+  error "found [llength $banks] bank and [llength $rings] ring macros"
+}
+set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
+set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
+set ring_width [expr {double([[[lindex $rings 0] getMaster] getWidth]) / $dbu}]
+
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+set column_x [list [expr {$core_x0 + $west_zone}]]
+foreach gap [list $pair_channel $back_gap $pair_channel] {
+  lappend column_x [expr {[lindex $column_x end] + $bank_width + $gap}]
+}
+set ring_a_x [expr {[lindex $column_x end] + $bank_width + $ring_gap}]
+set ring_b_x [expr {$ring_a_x + $ring_width + $ring_channel}]
+set east_channel [expr {$die_width - $ring_b_x - $ring_width}]
+puts [format "east channel: %.3f um" $east_channel]
+if {$east_channel < 8} {
+  error "the east channel is narrower than 8 um"
 }
 
-place_macros [macros_of fakeram_256x128] $bank_places
-place_macros [macros_of fakeram7_2048x39] $ring_places
+set south_y [expr {$core_y0 + $bank_row_inset}]
+set north_y [expr {$core_y1 - $bank_row_inset - $bank_height}]
+set ring_y [expr {$core_y0 + $ring_inset}]
+
+# Each macro is moved by less than half a track so that its pins lie on M4
+# tracks and under M5 tracks. setOrigin takes the master's origin, which
+# moves with the orientation.
+proc snap {value offset pitch} {
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+proc place_macro {inst x y orient} {
+  $inst setOrient $orient
+  set box [$inst getBBox]
+  set origin [$inst getOrigin]
+  set dx [expr {[lindex $origin 0] - [$box xMin]}]
+  set dy [expr {[lindex $origin 1] - [$box yMin]}]
+  $inst setOrigin [expr {[um $x] + $dx}] [expr {[um $y] + $dy}]
+  set pin [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $::dbu}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $::dbu}]
+  set x [expr {$x + [snap $pin_x 0.012 0.048] - $pin_x}]
+  set y [expr {$y + [snap $pin_y 0.012 0.048] - $pin_y}]
+  $inst setOrigin [expr {[um $x] + $dx}] [expr {[um $y] + $dy}]
+  $inst setPlacementStatus FIRM
+  puts [format "macro %-40s %8.3f %8.3f %s" [$inst getName] $x $y $orient]
+}
+
+foreach column {0 1 2 3} south {R180 MX R180 MX} north {MY R0 MY R0} {
+  place_macro [lindex $banks $column] [lindex $column_x $column] $south_y $south
+  place_macro [lindex $banks [expr {$column + 4}]] [lindex $column_x $column] $north_y $north
+}
+place_macro [lindex $rings 0] $ring_a_x $ring_y R0
+place_macro [lindex $rings 1] $ring_b_x $ring_y R0
 
 # Pins
 # Host ports enter the west zone, descriptors leave on the east channel, and

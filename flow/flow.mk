@@ -86,7 +86,7 @@ export MAX_ROUTING_LAYER := M7
 PLACE_SETTINGS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 $(BUILD_DIR)/place.sha: $(BUILD_DIR)/pdn.odb FORCE
-	$(call content_hash,$@,$< flow/place.tcl flow/scan_chains.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
+	$(call content_hash,$@,$< flow/place.tcl flow/scan_chains.tcl flow/fanout_trees.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.sha
 	PDN_ODB=$(BUILD_DIR)/pdn.odb PLACED_ODB=$@ FUNC_SDC=constraints/wcu_func.sdc \
@@ -95,7 +95,14 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.sha
 
 # Floorplan check
 export UTILIZATION_TARGET    := 52
-export UTILIZATION_TOLERANCE := 3
+export UTILIZATION_TOLERANCE := 0.25
 
 CHECK_RUN = PLACED_ODB=$(BUILD_DIR)/placed.odb SYNTH_NETLIST=$(BUILD_DIR)/synth.v \
   $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# Static IR drop at placement
+.PHONY: ir-place
+ir-place: $(BUILD_DIR)/placed.odb
+	PLACED_ODB=$< FUNC_SDC=constraints/wcu_func.sdc IR_DIR=$(BUILD_DIR)/ir_place \
+	  TYPICAL_LIBS="$(call cell_libs,TT) $(MACRO_LIBS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/ir_place.tcl 2>&1 | tee $(BUILD_DIR)/ir_place.log; test $${PIPESTATUS[0]} -eq 0

@@ -21,16 +21,51 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M5 straps are 0.12 um wide on M5 tracks, with VDD and VSS six tracks apart
-# and a pair every 112 tracks (5.376 um). The offset keeps every strap at
-# least 1.9 um from the SRAM pin edges, so their pins stay reachable from M5.
-# M8 and M9 carry the mesh and the block pins. Nothing runs on M6 or M7,
-# where no strap fits between the reserved tracks.
+# and a pair every 112 tracks (5.376 um). M8 and M9 carry the mesh and the
+# block pins. Nothing runs on M6 or M7, where no strap fits between the
+# reserved tracks.
+#
+# The macros' pins are on M4 along one edge, and the router reaches them from
+# M5, so no strap may run within 1.9 um of a pin edge. The floorplan puts all
+# pin edges at nearly one phase of the strap pitch, and the offset puts the
+# middle of the gap between strap pairs at their mean phase.
+set strap_pitch 5.376
+set strap_clearance 1.9
+set pi [expr {acos(-1)}]
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [[$inst findITerm clk] getBBox]
+  set box [$inst getBBox]
+  set edge [expr {abs([$pin xMin] - [$box xMin]) < abs([$pin xMax] - [$box xMax]) ? [$box xMin] : [$box xMax]}]
+  lappend pin_edges [expr {double($edge) / $dbu}]
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach edge $pin_edges {
+  set angle [expr {2 * $pi * $edge / $strap_pitch}]
+  set sum_x [expr {$sum_x + cos($angle)}]
+  set sum_y [expr {$sum_y + sin($angle)}]
+}
+set phase [expr {atan2($sum_y, $sum_x) / 2 / $pi * $strap_pitch}]
+# VSS centre, then VDD 0.288 um east; the gap's middle is 2.832 um past VSS
+set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set vss_centre [expr {$phase - 2.832}]
+set vss_centre [expr {0.012 + round(($vss_centre - 0.012) / 0.048) * 0.048}]
+set strap_offset [expr {fmod($vss_centre - $core_x0 + 10 * $strap_pitch, $strap_pitch)}]
+puts [format "M5 strap offset %.3f um for pin edges at phase %.3f um" $strap_offset [expr {fmod($phase + $strap_pitch, $strap_pitch)}]]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch 5.376 -offset 0.612
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20 -offset 5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch $strap_pitch -offset $strap_offset
+# Left to itself, pdngen ends each net's M8 straps at the other net's outer
+# M9 straps, which left the east channel and the west edge without M5 to M8
+# stacks on VDD. Both layers run to the die edge.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20 -offset 5 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # pdngen's default V8 array is too tight for the kit's deck.
@@ -43,6 +78,27 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+set close 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      foreach edge $pin_edges {
+        set gap [expr {max(double([$box xMin]) / $dbu - $edge, $edge - double([$box xMax]) / $dbu)}]
+        if {$gap < $strap_clearance} {
+          puts [format "M5 strap of %s at x %.3f is %.3f um from a pin edge at %.3f" $net_name [expr {double([$box xMin]) / $dbu}] $gap $edge]
+          incr close
+        }
+      }
+    }
+  }
+}
+if {$close > 0} {
+  error "$close M5 straps are too close to SRAM pin edges"
+}
 
 # M5 to M8 stacks
 # pdngen would size the M6 and M7 landings to the whole strap crossing, which

@@ -139,6 +139,9 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 # Scan chains
 source [file join [file dirname [info script]] scan_chains.tcl]
 
+# High-fanout nets
+source [file join [file dirname [info script]] fanout_trees.tcl]
+
 # Repair
 estimate_parasitics -placement
 repair_design

@@ -1,16 +1,16 @@
 # wcu hand-off constraints of one mode
 
 suppress_message STA 1212
-define_corners slow fast
+define_corners SS FF
 foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
+  read_liberty -corner SS $lib
 }
 foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
+  read_liberty -corner FF $lib
 }
 read_db $::env(FINAL_ODB)
 set design [[ord::get_db_block] getName]
-foreach corner {slow fast} {
+foreach corner {SS FF} {
   read_spef -corner $corner $::env(VIEWS_DIR)/${design}_$corner.spef
 }
 

@@ -62,25 +62,63 @@ VIEWS_WORK := $(BUILD_DIR)/views_work
 # The committed constraints source the sign-off helpers from here.
 SDC_HELPERS := /opt/signoff/sdc.tcl
 
-NETLIST_VIEWS := $(addprefix $(VIEWS_DIR)/,wcu.v wcu_pwr.v wcu_slow.spef wcu_fast.spef)
+VIEW_CORNERS  := SS TT FF
+VIEW_LIBS_SS  := $(SLOW_LIBS)
+VIEW_LIBS_TT  := $(call cell_libs,TT) $(MACRO_LIBS)
+VIEW_LIBS_FF  := $(FAST_LIBS)
+
+LAYOUT_VIEWS  := $(addprefix $(VIEWS_DIR)/,wcu.gds wcu.odb)
+SPEF_VIEWS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wcu_$(corner).spef)
+NETLIST_VIEWS := $(addprefix $(VIEWS_DIR)/,wcu.v wcu_phys.v wcu.def) $(SPEF_VIEWS)
 SDC_VIEWS     := $(addprefix $(VIEWS_DIR)/,wcu_func.sdc wcu_shift.sdc)
-TIMING_VIEWS  := $(addprefix $(VIEWS_DIR)/,wcu_slow.lib wcu_fast.lib)
-ALL_VIEWS     := $(NETLIST_VIEWS) $(VIEWS_DIR)/wcu.lef $(SDC_VIEWS) $(TIMING_VIEWS)
+TIMING_VIEWS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wcu_$(corner).lib)
+ALL_VIEWS     := $(LAYOUT_VIEWS) $(NETLIST_VIEWS) $(VIEWS_DIR)/wcu.lef $(SDC_VIEWS) $(TIMING_VIEWS)
+VIEW_LOGS     := netlist abstract sdc_func sdc_shift $(foreach corner,$(VIEW_CORNERS),lib_$(corner)) \
+                 readback_layout readback_netlist readback_gds readback_timing
 
-views: $(VIEWS_WORK)/readback.log
-	@cd $(VIEWS_DIR) && stat -c '%-14n %12s bytes' $(notdir $(ALL_VIEWS))
-	@grep -h -E '^(netlist|views|abstract|sdc|timing_model|readback)[: ]' $(addprefix $(VIEWS_WORK)/,netlist.log \
-	  abstract.log sdc_func.log sdc_shift.log lib_slow.log lib_fast.log readback.log)
+views: $(addprefix $(VIEWS_WORK)/,readback_layout.log readback_netlist.log readback_gds.log readback_timing.log)
+	@cd $(VIEWS_DIR) && stat -L -c '%-14n %12s bytes' $(notdir $(ALL_VIEWS))
+	@grep -h -E '^(netlist|views|abstract|sdc|timing_model|readback)[: ]' $(addprefix $(VIEWS_WORK)/,$(addsuffix .log,$(VIEW_LOGS)))
 
-# The views are read back in OpenSTA with the kit's Liberty alone, as the chip
-# reads them.
-$(VIEWS_WORK)/readback.log: $(ALL_VIEWS) flow/views_readback.tcl
-	VIEWS_DIR=$(VIEWS_DIR) $(STA) -no_init -no_splash -threads $(NUM_CORES) -exit flow/views_readback.tcl \
-	  2>&1 | tee $@.new; test $${PIPESTATUS[0]} -eq 0
+# Layout
+# The GDS and the database go to the chip as they are, so the views folder
+# holds hard links to them, or copies across file systems.
+$(VIEWS_DIR)/wcu.gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	ln -f $< $@ 2>/dev/null || cp -p $< $@
+
+$(VIEWS_DIR)/wcu.odb: $(BUILD_DIR)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	ln -f $< $@ 2>/dev/null || cp -p $< $@
+
+# Read back
+# Each view is loaded by the tool that takes it at the chip: OpenROAD for the
+# database, the DEF, the abstract and the physical netlist, KLayout for the GDS and OpenSTA for the
+# netlist, parasitics, constraints and Liberty. OpenSTA gets the kit's Liberty
+# alone, as the chip has it.
+$(VIEWS_WORK)/readback_layout.log: $(VIEWS_DIR)/wcu.odb $(VIEWS_DIR)/wcu.def $(VIEWS_DIR)/wcu.lef flow/views_readback.tcl
+	VIEWS_DIR=$(VIEWS_DIR) READBACK=layout $(call openroad_stage,flow/views_readback.tcl,$@.new,$@.new)
+	mv -f $@.new $@
+
+$(VIEWS_WORK)/readback_netlist.log: $(VIEWS_DIR)/wcu.odb $(VIEWS_DIR)/wcu_phys.v flow/views_readback.tcl
+	VIEWS_DIR=$(VIEWS_DIR) READBACK=netlist $(call openroad_stage,flow/views_readback.tcl,$@.new,$@.new)
+	mv -f $@.new $@
+
+$(VIEWS_WORK)/readback_gds.log: $(VIEWS_DIR)/wcu.gds $(VIEWS_DIR)/wcu.def flow/views_readback_gds.py
+	$(PYTHON_EXE) flow/views_readback_gds.py $(VIEWS_DIR)/wcu.gds $(VIEWS_DIR)/wcu.def 2>&1 | tee $@.new; \
+	  test $${PIPESTATUS[0]} -eq 0
+	mv -f $@.new $@
+
+$(VIEWS_WORK)/readback_timing.log: $(filter-out $(LAYOUT_VIEWS) $(VIEWS_DIR)/wcu.def $(VIEWS_DIR)/wcu.lef,$(ALL_VIEWS)) \
+                                   flow/views_readback.tcl
+	VIEWS_DIR=$(VIEWS_DIR) READBACK=timing VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIBS_SS="$(VIEW_LIBS_SS)" \
+	  VIEW_LIBS_TT="$(VIEW_LIBS_TT)" VIEW_LIBS_FF="$(VIEW_LIBS_FF)" \
+	  $(STA) -no_init -no_splash -threads $(NUM_CORES) -exit flow/views_readback.tcl 2>&1 | tee $@.new; \
+	  test $${PIPESTATUS[0]} -eq 0
 	@if grep -E '^(Warning|Error).* not found' $@.new; then exit 1; fi
 	mv -f $@.new $@
 
-# Netlists and parasitics
+# Netlists, routed DEF and parasitics
 $(VIEWS_WORK)/netlist.sha: $(BUILD_DIR)/final.odb FORCE
 	$(call content_hash,$@,$< flow/views.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl,$(LIBRARY_SETTINGS) PARASITICS)
 
@@ -98,7 +136,7 @@ $(VIEWS_DIR)/wcu.lef: $(VIEWS_WORK)/abstract.sha
 	  $(call openroad_stage,flow/abstract.tcl,$(VIEWS_WORK)/abstract.log,$@)
 
 # Constraints
-$(VIEWS_WORK)/sdc.sha: $(BUILD_DIR)/final.odb $(VIEWS_DIR)/wcu_slow.spef $(VIEWS_DIR)/wcu_fast.spef FORCE
+$(VIEWS_WORK)/sdc.sha: $(BUILD_DIR)/final.odb $(VIEWS_DIR)/wcu_SS.spef $(VIEWS_DIR)/wcu_FF.spef FORCE
 	$(call content_hash,$@,$(filter-out FORCE,$^) constraints/wcu_func.sdc constraints/wcu_shift.sdc \
 	  $(SDC_HELPERS) flow/sdc.tcl,$(LIBRARY_SETTINGS))
 
@@ -109,14 +147,46 @@ $(SDC_VIEWS) &: $(VIEWS_WORK)/sdc.sha
 	  VIEW_SDC=$(VIEWS_DIR)/wcu_shift.sdc $(call openroad_stage,flow/sdc.tcl,$(VIEWS_WORK)/sdc_shift.log,$(SDC_VIEWS))
 
 # Timing views
-$(VIEWS_WORK)/lib.sha: $(BUILD_DIR)/final.odb $(VIEWS_DIR)/wcu_slow.spef $(VIEWS_DIR)/wcu_fast.spef \
-                       $(VIEWS_DIR)/wcu_func.sdc FORCE
-	$(call content_hash,$@,$(filter-out FORCE,$^) flow/timing_model.tcl,$(LIBRARY_SETTINGS))
+# Each corner is written in a session of its own.
+$(VIEWS_WORK)/lib.sha: $(BUILD_DIR)/final.odb $(SPEF_VIEWS) $(VIEWS_DIR)/wcu_func.sdc FORCE
+	$(call content_hash,$@,$(filter-out FORCE,$^) flow/timing_model.tcl,$(LIBRARY_SETTINGS) VIEW_LIBS_TT)
+
+define timing_view
+FINAL_ODB=$(BUILD_DIR)/final.odb CORNER=$(1) CORNER_LIBS="$(VIEW_LIBS_$(1))" CORNER_SPEF=$(VIEWS_DIR)/wcu_$(1).spef \
+  FUNC_SDC=$(VIEWS_DIR)/wcu_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_$(1).sdc TIMING_MODEL=$(VIEWS_DIR)/wcu_$(1).lib \
+  $(call openroad_stage,flow/timing_model.tcl,$(VIEWS_WORK)/lib_$(1).log,$(TIMING_VIEWS))
+endef
 
 $(TIMING_VIEWS) &: $(VIEWS_WORK)/lib.sha
-	FINAL_ODB=$(BUILD_DIR)/final.odb CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" CORNER_SPEF=$(VIEWS_DIR)/wcu_slow.spef \
-	  FUNC_SDC=$(VIEWS_DIR)/wcu_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_slow.sdc TIMING_MODEL=$(VIEWS_DIR)/wcu_slow.lib \
-	  $(call openroad_stage,flow/timing_model.tcl,$(VIEWS_WORK)/lib_slow.log,$(TIMING_VIEWS))
-	FINAL_ODB=$(BUILD_DIR)/final.odb CORNER=fast CORNER_LIBS="$(FAST_LIBS)" CORNER_SPEF=$(VIEWS_DIR)/wcu_fast.spef \
-	  FUNC_SDC=$(VIEWS_DIR)/wcu_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_fast.sdc TIMING_MODEL=$(VIEWS_DIR)/wcu_fast.lib \
-	  $(call openroad_stage,flow/timing_model.tcl,$(VIEWS_WORK)/lib_fast.log,$(TIMING_VIEWS))
+	$(call timing_view,SS)
+	$(call timing_view,TT)
+	$(call timing_view,FF)
+
+# Acceptance at the top level
+# The abstract is placed in a small top level with chip nets on reserved M6
+# and M7 tracks and a placeholder in the keep-out, and routed to no violation.
+.PHONY: acceptance acceptance-bad
+ACCEPTANCE_WORK := $(BUILD_DIR)/acceptance
+TRACK_STEP      ?= 16
+ACCEPTANCE_RUN   = ACCEPTANCE_WORK=$(1) ABSTRACT_LEF=$(2) TRACK_STEP=$(TRACK_STEP) \
+  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/acceptance.tcl
+
+acceptance: $(VIEWS_DIR)/wcu.lef
+	@mkdir -p $(ACCEPTANCE_WORK)
+	$(call ACCEPTANCE_RUN,$(ACCEPTANCE_WORK),$<) 2>&1 | tee $(ACCEPTANCE_WORK)/acceptance.log; test $${PIPESTATUS[0]} -eq 0
+	@grep -q '^PASS acceptance routing' $(ACCEPTANCE_WORK)/acceptance.log
+
+# An obstruction over a reserved track and one over the keep-out must each
+# fail the routing.
+acceptance-bad: $(VIEWS_DIR)/wcu.lef
+	@for case in abstract_track_blocked abstract_keepout_blocked; do \
+	  work=$(ACCEPTANCE_WORK)_bad/$$case; mkdir -p $$work; \
+	  sed -f tests/cases/$$case.sed $< > $$work/wcu.lef; \
+	  if cmp -s $< $$work/wcu.lef; then echo "$$case left the abstract unchanged"; exit 1; fi; \
+	  if $(call ACCEPTANCE_RUN,$$work,$$work/wcu.lef) > $$work/acceptance.log 2>&1; then \
+	    echo "acceptance passed $$case"; exit 1; \
+	  fi; \
+	  grep "^FAIL acceptance routing" $$work/acceptance.log || { tail -n 20 $$work/acceptance.log; \
+	    echo "acceptance stopped on $$case without a routing verdict"; exit 1; }; \
+	  echo "acceptance failed on $$case, as it must"; \
+	done

@@ -1,13 +1,6 @@
-# wcu hand-off netlists and parasitics
+# wcu hand-off netlists, routed DEF and parasitics
 
 suppress_message STA 1212
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
 read_db $::env(FINAL_ODB)
 
 set block [ord::get_db_block]
@@ -16,18 +9,28 @@ set views $::env(VIEWS_DIR)
 file mkdir $views
 
 # Netlists
-# Taps and fill have no timing view, so the logical netlist leaves them out.
-# The power-aware netlist keeps every instance and its supply pins.
+# Fill, decap and taps are physical only. The logical netlist leaves them
+# out, and the physical netlist keeps every instance with its supply pins.
 set physical_only {}
+set physical_count 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni $physical_only && [llength [get_lib_cells -quiet $master]] == 0} {
-    lappend physical_only $master
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    incr physical_count
+    if {[$master getName] ni $physical_only} {
+      lappend physical_only [$master getName]
+    }
   }
 }
-puts "netlist leaves out [join [lsort $physical_only] {, }]"
+if {$physical_count == 0} {
+  error "views: $design has no fill, decap or tap cells"
+}
+puts "netlist: $physical_count physical-only instances of [llength $physical_only] cells left out of $design.v"
 write_verilog -remove_cells $physical_only $views/$design.v
-write_verilog -include_pwr_gnd $views/${design}_pwr.v
+write_verilog -include_pwr_gnd $views/${design}_phys.v
+
+# Routed DEF
+write_def $views/$design.def
 
 # Parasitics
 set routed 0
@@ -36,22 +39,34 @@ foreach net [$block getNets] {
     incr routed
   }
 }
+set corners {SS TT FF}
 switch $::env(PARASITICS) {
   extracted {
     if {$routed == 0} {
       error "views: $design has no detailed routing to extract. An early view from an unrouted database needs PARASITICS=estimated."
     }
-    # The kit has a single RC model, so both corners get the same extraction.
+    # The technology LEF gives no cut resistance, so each cut layer gets the
+    # via resistance of the kit's RC settings (ohms), as sign-off extracts.
+    # The kit has a single RC model, so every corner gets the same extraction.
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+      [$tech findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    foreach corner {slow fast} {
+    foreach corner $corners {
       write_spef $views/${design}_$corner.spef
     }
   }
   estimated {
     puts "views: parasitics estimated from placement, not extracted"
+    foreach lib $::env(SLOW_LIBS) {
+      read_liberty $lib
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement -spef_file $views/$design.spef
+    foreach corner $corners {
+      estimate_parasitics -placement -spef_file $views/${design}_$corner.spef
+    }
   }
   default {
     error "views: PARASITICS is '$::env(PARASITICS)', not extracted or estimated"
@@ -60,7 +75,7 @@ switch $::env(PARASITICS) {
 
 # write_spef reports a failed extraction without an error, so each file is
 # counted here.
-foreach corner {slow fast} {
+foreach corner $corners {
   set spef $views/${design}_$corner.spef
   if {![file exists $spef]} {
     error "views: $spef was not written"

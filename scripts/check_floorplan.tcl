@@ -126,7 +126,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target $::env(UTILIZATION_TARGET)
 set tolerance $::env(UTILIZATION_TOLERANCE)
 result utilization [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %s +- %s)" \
+  [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %s +- %s)" \
     $utilization $cell_area $macro_area $core_area $target $tolerance]
 
 set placed_area 0.0
@@ -295,11 +295,11 @@ result "pin sides" [expr {[llength $misplaced] == 0}] "$counted pins, [llength $
 # may sit up to 0.1 um off.
 set plan {
   fakeram_256x128 {
-    {24.0 2.0 R180} {62.72 2.0 MX} {83.56 2.0 R180} {122.28 2.0 MX}
-    {24.0 149.5 MY} {62.72 149.5 R0} {83.56 149.5 MY} {122.28 149.5 R0}
+    {27.4 2.0 R180} {65.6 2.0 MX} {86.46 2.0 R180} {124.7 2.0 MX}
+    {27.4 149.5 MY} {65.6 149.5 R0} {86.46 149.5 MY} {124.7 149.5 R0}
   }
   fakeram7_2048x39 {
-    {149.3 4.0 R0} {181.7 4.0 R0}
+    {151.7 4.0 R0} {184.1 4.0 R0}
   }
 }
 dict for {master_name places} $plan {

@@ -75,3 +75,12 @@ load_ff = 4
 [[goal]]
 figure = "bench_bank_requests_per_cycle"
 min = 3.0
+
+# Outline fixed at RTL freeze: 52% utilization of the frozen netlist's
+# synthesized cells (8,517 um2) and the ten macros (18,010 um2) gives a core
+# of 51,013 um2, which is a die of about 217.6 x 235.4 um. The bounds are
+# 51.75% and 52.25% with the core inset by four sites and one row.
+[[goal]]
+figure = "die_area_um2"
+min = 50990
+max = 51480

@@ -1,0 +1,139 @@
+# wcu abstract placed in a small top level, routed over and beside
+
+set work $::env(ACCEPTANCE_WORK)
+file mkdir $work
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(ABSTRACT_LEF)
+
+# Placeholder in the keep-out
+# A 30 x 30 um macro with one M4 pin, written here so the check needs nothing
+# from the block but its views.
+set stream [open $work/monitor.lef w]
+puts $stream "VERSION 5.8 ;
+BUSBITCHARS \"\[\]\" ;
+DIVIDERCHAR \"/\" ;
+MACRO monitor
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 30 BY 30 ;
+  PIN sense
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 14.0 14.988 16.0 15.012 ;
+    END
+  END sense
+END monitor
+END LIBRARY"
+close $stream
+read_lef $work/monitor.lef
+
+set db [ord::get_db]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set wcu [$db findMaster wcu]
+set width [$wcu getWidth]
+set height [$wcu getHeight]
+
+# Top level
+# The block sits at a multiple of 0.256 um so its tracks line up with ours.
+set margin [expr {20 * 256}]
+set die_x [expr {$width + 2 * $margin}]
+set die_y [expr {$height + 2 * $margin}]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+set chip [odb::dbChip_create $db $tech]
+set block [odb::dbBlock_create $chip top]
+$block setDieArea [odb::Rect x 0 0 $die_x $die_y]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set block_inst [odb::dbInst_create $block $wcu u_wcu]
+$block_inst setOrigin $margin $margin
+$block_inst setPlacementStatus FIRM
+set monitor [odb::dbInst_create $block [$db findMaster monitor] u_monitor]
+set monitor_x [expr {$margin + $width - 30 * $dbu}]
+set monitor_y [expr {$margin + $height - 30 * $dbu}]
+$monitor setOrigin $monitor_x $monitor_y
+$monitor setPlacementStatus FIRM
+
+proc port {name layer x0 y0 x1 y1} {
+  set net [odb::dbNet_create $::block $name]
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType INPUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$::tech findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+  return $net
+}
+
+# Chip nets on reserved tracks
+# Every TRACK_STEP-th reserved track is routed, always with the first and last.
+set step $::env(TRACK_STEP)
+set tracks {}
+foreach {layer along} {M6 y M7 x} {
+  set length [expr {$along eq "y" ? $height : $width}]
+  set ks {}
+  for {set k 2} {16 + 64 * $k < $length} {incr k 4} {
+    lappend ks $k
+  }
+  set chosen [lmap index [lsearch -all $ks *] {
+    if {$index % $step != 0 && $index != [llength $ks] - 1} continue
+    lindex $ks $index
+  }]
+  foreach k $chosen {
+    set centre [expr {$margin + 16 + 64 * $k}]
+    set name chip_${layer}_$k
+    if {$along eq "y"} {
+      set net [port ${name}_w $layer 0 [expr {$centre - 16}] 64 [expr {$centre + 16}]]
+      set far [odb::dbBTerm_create $net ${name}_e]
+      set bpin [odb::dbBPin_create $far]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$die_x - 64}] [expr {$centre - 16}] $die_x [expr {$centre + 16}]
+    } else {
+      set net [port ${name}_s $layer [expr {$centre - 16}] 0 [expr {$centre + 16}] 64]
+      set far [odb::dbBTerm_create $net ${name}_n]
+      set bpin [odb::dbBPin_create $far]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$centre - 16}] [expr {$die_y - 64}] [expr {$centre + 16}] $die_y
+    }
+    $far setIoType OUTPUT
+    $bpin setPlacementStatus FIRM
+    lappend tracks $layer $k
+  }
+  puts "acceptance: [llength $chosen] of [llength $ks] reserved $layer tracks routed, k from [lindex $chosen 0] to [lindex $chosen end]"
+}
+
+# Net to the placeholder, from the north edge above it
+set pin_x [expr {$monitor_x + 15 * $dbu}]
+set net [port monitor_sense M5 [expr {$pin_x - 12}] [expr {$die_y - 64}] [expr {$pin_x + 12}] $die_y]
+odb::dbITerm_connect [$monitor findITerm sense] $net
+
+# Route
+set_routing_layers -signal M2-M7
+# The global router counts a reserved band between obstructions as less
+# than a track, so its overflow is left to the detailed router to judge.
+global_route -verbose -allow_congestion
+detailed_route -output_drc $work/drc.rpt -droute_end_iter 20 -verbose 1
+
+set violations 0
+if {[file exists $work/drc.rpt]} {
+  set stream [open $work/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    puts "acceptance: [$net getName] has no route"
+  }
+}
+puts "acceptance: [expr {[llength $tracks] / 2}] track nets and the placeholder net, $violations routing violations, $unrouted unrouted"
+if {$violations > 0 || $unrouted > 0} {
+  puts "FAIL acceptance routing"
+  exit 1
+}
+puts "PASS acceptance routing"

@@ -34,14 +34,14 @@ miss stands in [signoff/pending](signoff/pending) with its figure and cause.
 RTL freeze is declared at commit a3aa7cf, the last change under `rtl/`. Later
 RTL changes need a reason from a report, a review or a failing test.
 
-At 52% utilization the outline of the routed design (run signoff-03, cells
-and taps 11,005 um2 plus macros 18,010 um2) is a core of 55,798 um2. At
-the present height the die becomes 238.0 x 235.44 um, 56,030 um2, with a width
-of 1.01 times the height. That area is the outline goal on `die_area_um2`
-for the next floorplan, which must also make room for the grid fix below. The
-goal belongs in the locked limits and is not there yet.
-The layout here still uses the first outline, 210.006 x 235.440 um, so its
-utilization is 58.9%.
+The outline is fixed at freeze for 52% utilization as the specification
+defines it: the frozen netlist's synthesized cells (8,517 um2, run place-02c)
+and the macros (18,010 um2) over the core area. That is a core of 217.188 x
+234.9 um (51,017 um2, 52.0%) and a die of 217.62 x 235.44 um (51,236 um2,
+width 0.92 times the height), inside the locked goal on `die_area_um2`
+(50,990 to 51,480 um2). An earlier figure of 238.0 x 235.44 um, taken from
+the routed cell area, is withdrawn. The floorplan derives the macro positions
+from the die and a few named channel widths (specification, Floorplan).
 
 ## Targets and measured results
 

@@ -25,8 +25,13 @@ Clock         Period     Requirement
 The block times every path between the two clocks as synchronous, with
 ``clk_reg`` a generated clock of ``clk``. Any offset between their rising edges
 at the pins reaches those paths as skew, so the chip must deliver both with the
-same phase. Inside the block the register tree is balanced to the core tree, and
-the insertion delays are at most 350 ps on ``clk`` and 420 ps on ``clk_reg``.
+same phase. The offset that the chip may allow is bounded by the block's setup
+and hold slack on the paths between the two clocks, which the README gives
+with the release figures. Inside the block the register tree is balanced to
+the core tree at its port. The specification's insertion targets are 350 ps on
+``clk`` and 420 ps on ``clk_reg``, and the README states whether they are met.
+The chip balances its own tree to the block's mean clock arrival, which the
+Liberty views carry.
 
 In scan shift both clocks come from the tester at 100 MHz with ``scan_en`` high.
 In operation ``scan_en`` must be held low.
@@ -101,28 +106,37 @@ Physical interface
 Outline and pins
 ----------------
 
-The outline is frozen together with the RTL. The first outline is 210 x 235.5
-um, with its origin at the lower-left corner.
+The outline was fixed at RTL freeze. The die is 217.62 x 235.44 um with its
+origin at the lower-left corner, and the core is inset by four sites (0.216 um)
+at each side and one row (0.27 um) at top and bottom. Each pin is a 0.024 um
+wide shape on its own track, and each interface is spread evenly over its
+stretch of edge in name order, so buses keep their bit order.
 
-The placed run place-02c uses a die of 210.006 x 235.440 um; the outline is
-final at RTL freeze, which has not been declared yet. West and east pins are
-on M4, south pins on M5, each on its own track and spread along its
-interface's stretch of the edge.
-
-====================================================  ======
-Pins                                                  Side
-====================================================  ======
-``rd0_*``, ``rd1_*``, ``cm_*``                        West
-``fd_*`` (descriptors and completions)                East
-``s_axil_*``, ``pwr_fail``, clocks, resets, scan      South
-====================================================  ======
+=====================================  ======  =====  =================  =====
+Pins                                   Side    Layer  Stretch (um)       Count
+=====================================  ======  =====  =================  =====
+``rd0_*``                              West    M4     y 8 to 78          57
+``rd1_*``                              West    M4     y 82 to 152        57
+``cm_*``                               West    M4     y 156 to 230       77
+``fd_valid``, ``fd_ready``,            East    M4     y 4 to 100         56
+``fd_kind*``, ``fd_lpn*``,
+``fd_slot*``
+``fd_done_*``                          East    M4     y 104 to 200       54
+``s_axil_*``                           South   M5     x 2 to 36          98
+``clk_reg``, ``rst_reg_n``             South   M5     x 37 to 39         2
+``rst_n``, ``pwr_fail``, ``scan_en``   South   M5     x 42 to 44         3
+``clk``                                South   M5     x 81 to 82         1
+``scan_in[i]``, ``scan_out[i]``        South   M5     x 46 + 8i, 1 um    40
+=====================================  ======  =====  =================  =====
 
 Keep-out
 --------
 
-A 30 x 30 um square at the north-east corner (x from 180 to 210 um, y from 205.5
-to 235.5 um in the first outline) is left for the chip's process monitor. The
+A 30.024 x 30.24 um box at the north-east corner (x from 187.596 to 217.62 um,
+y from 205.2 to 235.44 um) is left for the chip's process monitor. It is the
+30 x 30 um area of the specification widened to whole sites and rows. The
 block places nothing there on M1 to M7, neither rows nor cells, pins or shapes.
+Its M8 and M9 straps run over it.
 
 Reserved tracks
 ---------------
@@ -139,16 +153,19 @@ be checked against the pattern first.
 Power
 -----
 
-The block's power pins are its VDD and VSS straps on M9, and the chip connects
-its grid to them. The block also uses M8 for its grid. The static drop limit
-of 2% per rail is shared between the block and the chip, since the drops add. The
-block's share is measured assuming 6 mW for each bank SRAM and 4 mW for each
-ring SRAM, and the total draw is estimated at about 96 mW.
+The block's power pins are its VDD and VSS straps on M9, 1.6 um wide, VDD and
+VSS 8.4 um apart, with a pair every 20 um, across the whole die. Below them
+the block has M8 straps of the same size, M5 straps every 5.376 um, and M1 and
+M2 rails. The chip connects its grid to the M9 straps.
 
-The M9 straps are 1.6 um wide, VDD and VSS 8.4 um apart, with a pair every
-20 um. The block's drop has not been measured yet, because the flow does not
-reach the routed database.
-
+The static drop limit of 2% per rail is shared between the block and the chip,
+since the drops add. The block's own drop is measured with every M9 strap as a
+source, the SRAMs at 6 mW for each bank SRAM and 4 mW for each ring SRAM, and
+the logic at the workload's activity. The chip's own drop up to the M9 straps
+must stay within what the block leaves of the 2%, given with the figures in
+the README. The SRAM power is the specification's assumption, because the
+fakeram views carry no power data that can be trusted, so the block's drop is
+an estimate.
 
 Abstract
 ========
@@ -164,12 +181,16 @@ Hand-off views
 ==============
 
 Every view is built from the checkout by ``make``. None is kept in the
-repository. ``make gds`` streams ``build/wcu/final.odb`` to
-``build/wcu/final.gds``, and ``make views`` writes ``wcu.v``, ``wcu_pwr.v``
-(every instance with its supply pins), ``wcu.lef``, ``wcu_func.sdc``,
-``wcu_shift.sdc``, ``wcu_slow.spef``, ``wcu_fast.spef``, ``wcu_slow.lib`` and
-``wcu_fast.lib`` into ``build/wcu/views``. ``make layout-report`` writes the
-layout report to ``build/wcu/reports/layout_report.rpt``.
+repository. ``make views`` writes into ``build/wcu/views``: ``wcu.gds`` (the
+final layout with fill, as sign-off judged it), ``wcu.odb`` and ``wcu.def``
+(the routed database), ``wcu.v`` (the netlist without fill, decap and tap
+cells) and ``wcu_phys.v`` (every instance with its supply pins), ``wcu.lef``,
+``wcu_func.sdc`` and ``wcu_shift.sdc``, ``wcu_SS.spef``, ``wcu_TT.spef`` and
+``wcu_FF.spef``, and ``wcu_SS.lib``, ``wcu_TT.lib`` and ``wcu_FF.lib``. Each
+view is read back once by the tool that uses it (OpenROAD for the LEF, DEF and
+database, KLayout for the GDS, OpenSTA for the netlist, SPEF, SDC and Liberty),
+and ``make views`` fails on a view that does not load. ``make layout-report``
+writes the layout report to ``build/wcu/reports/layout_report.rpt``.
 
 The kit has no layout for the fakeram macros, so the ten SRAMs are empty cells
 in the GDS and must be treated as black boxes. The GDS is kept only if it holds
@@ -187,15 +208,18 @@ The committed SDC files take their port budgets from sign-off helpers that an
 integrator does not have. The hand-off SDC files are the same constraints
 written back out from the final database, each budget given against a named
 register clock pin (``-reference_pin``), in ps and fF. They read in any STA
-session that has ``wcu.v``. The kit has one RC model, so both SPEF files hold
-the same extraction.
+session that has ``wcu.v``. The kit has one RC model, so the three SPEF files
+hold the same extraction, made with the same rules and cut resistances as
+sign-off's.
 
 Each Liberty view is written in a session with only its corner loaded, because
 with both loaded the fast view would get the slow clock-to-output. The views
 come from the functional constraints without driving cells, since the chip
 times its own drivers, and with ``scan_en`` free, so they carry the scan ports
-and the chip's case analysis picks the mode. They carry no derating, and their
-supplies are pg_pins. ``make views PARASITICS=estimated`` gives views from an
+and the chip's case analysis picks the mode. They are written from the
+constraints as the flow uses them, including the 5% timing derates, and their
+supplies are pg_pins. The SRAM views are typical only, so every arc that
+passes an SRAM is an estimate at SS and FF. ``make views PARASITICS=estimated`` gives views from an
 unrouted database, for early top-level work only.
 
 .. list-table::

@@ -39,3 +39,4 @@ eco-02,2026-12-24,47e1940,ECO,-0.0064,-0.0283,-0.0044,0,0,,first ECO round: 50 p
 eco-03,2026-12-24,47e1940,ECO,0.0186,0,0.0040,0,0,,second ECO round from eco-02: 17 hold buffers; 59 nets rerouted; rerun with bracket-free names at bdf6dcd, same figures
 signoff-02,2026-12-24,47e1940,sign-off,0.0137,0,0.0040,0,0,29015,SIGNOFF FAIL; port buffers pass; slew over on 14 scan-enable pins at FF; power and IR stopped on bracketed instance names; 66 nets without full parasitics
 signoff-03,2026-12-24,bdf6dcd,sign-off,0.0137,0,0.0040,0,0,29015,SIGNOFF OPEN; 25 checks pass; open: IR drop 9.5% on VDD, clock-pin slew 300 ps at TT and port skew 69.6 ps, slew over on 14 scan-enable pins; recorded to runs/signoff.csv
+place-05,2026-12-24,7f58a1b,global route,0.047,0,,0,,27886,52% outline 217.62 x 235.44 um; M8/M9 to the die edge; IR at placement VDD 1.57% VSS 1.31%; scan_en tree 473 buffers 132.6 ps

@@ -63,6 +63,11 @@ foreach net [$block getNets] {
   }
 }
 if {$wired_nets > 0} {
+  # The tech LEF has no cut resistance, and without one every via of the
+  # tree's stacks counts as a short.
+  foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   puts "parasitics: extracted with rcx_patterns.rules, $wired_nets of $signal_nets signal nets routed"

@@ -3,7 +3,7 @@
 BUILD_DIR ?= build/wcu
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan pdn place cts route check-floorplan check-floorplan-bad early bench bench4 model reset-x reset-x-bad scan-shift scan-shift-bad ci
+.PHONY: all synth floorplan pdn place cts route check-floorplan check-floorplan-bad early bench bench4 model reset-x reset-x-bad reset-x-sram-bad scan-shift scan-shift-bad ci
 
 all: place
 
@@ -41,6 +41,15 @@ reset-x-bad:
 	@grep "^RESET_X ERROR .*_req_ready is X" build/reset_x_bad/check.log
 	@echo "reset-x failed on the ready flop without reset, as it must"
 
+# A bank read request that resets to 1 must fail the check, on an SRAM enable.
+reset-x-sram-bad:
+	@mkdir -p build/reset_x_sram_bad
+	@if BUILD_DIR=build/reset_x_sram_bad scripts/reset_x_check.sh --bad tests/cases/reset_x_sram_enabled.sed > build/reset_x_sram_bad/check.log 2>&1; then \
+	  echo "reset-x passed an SRAM enabled in reset"; exit 1; \
+	fi
+	@grep "^RESET_X ERROR .*SRAM [0-7] enable is 1 during the core reset" build/reset_x_sram_bad/check.log | head -n 1
+	@echo "reset-x failed on the SRAM enabled in reset, as it must"
+
 # Floorplan and scan targets on the placed database
 check-floorplan: $(BUILD_DIR)/placed.odb
 	$(CHECK_RUN)
@@ -73,5 +82,5 @@ early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/wcu.toml --early $< --out $(BUILD_DIR)/signoff/early
 
 # Landing checks
-ci: reset-x reset-x-bad check-floorplan check-floorplan-bad early
+ci: reset-x reset-x-bad reset-x-sram-bad check-floorplan check-floorplan-bad early
 	signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci

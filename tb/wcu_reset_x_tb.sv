@@ -223,6 +223,29 @@ module wcu_reset_x_tb;
     end
   end
 
+  // SRAMs idle while the core reset is applied
+  // The SRAM pins are not visible at the ports, so the enables are read
+  // inside the block. Each is checked from the edge at which the reset has
+  // acted until the reset is released.
+  logic [9:0] sram_enable;
+  for (genvar b = 0; b < 8; b++) begin : g_bank_enable
+    assign sram_enable[b] = dut.g_bank[b].u_bank.u_sram.enable;
+  end
+  assign sram_enable[8] = dut.u_ring.u_sram_even.enable;
+  assign sram_enable[9] = dut.u_ring.u_sram_odd.enable;
+  int sram_checked_cycles = 0;
+
+  always @(negedge clk) begin
+    if (checking && rst_n === 1'b0) begin
+      sram_checked_cycles++;
+      for (int m = 0; m < 10; m++) begin
+        if (sram_enable[m] !== 1'b0) begin
+          fail($sformatf("SRAM %0d enable is %b during the core reset", m, sram_enable[m]));
+        end
+      end
+    end
+  end
+
   // AXI valids last until their handshake, so count them on clk_reg
   always @(posedge clk_reg) begin
     if (checking) begin
@@ -377,11 +400,15 @@ module wcu_reset_x_tb;
       fail($sformatf("unrequested outputs: rd1 %0d descriptors %0d AXI writes %0d", rd1_responses, descriptors, write_responses));
     end
 
+    if (sram_checked_cycles == 0) begin
+      fail("no cycle of the core reset was checked for idle SRAMs");
+    end
+
     if (errors != 0) begin
       $fatal(1, "RESET_X FAIL: %0d errors in %0d checked cycles", errors, checked_cycles);
     end
-    $display("RESET_X PASS: outputs known for %0d clk cycles from edge %0d of the reset, commit, read and STATUS read answered",
-             checked_cycles, CHECK_FROM_EDGE);
+    $display("RESET_X PASS: outputs known for %0d clk cycles from edge %0d of the reset, SRAMs idle for %0d cycles of the reset, commit, read and STATUS read answered",
+             checked_cycles, CHECK_FROM_EDGE, sram_checked_cycles);
     $finish;
   end
 

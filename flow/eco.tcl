@@ -12,6 +12,7 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ROUTE_ODB)
+source [file join [file dirname [info script]] net_names.tcl]
 
 # Extracted parasitics
 # Extraction drops the router's patch wires from the database in memory, so
@@ -157,7 +158,36 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
   puts "nets rerouted: [dict size $touched]"
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+  # The router can stop on a pin without an access point (DRT-1231) on a net
+  # that was not touched, next to a new cell. Those nets lose their wires too,
+  # and the route runs again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    set route_log [utl::redirectStringEnd]
+    puts -nonewline $route_log
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 3 || [llength $pins] == 0} {
+      error "detailed route failed: $message"
+    }
+    foreach {- pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route failed on $pin, which has no net"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "pin without access point, its net rerouted: $pin"
+    }
+  }
   set_case_analysis 0 [get_ports scan_en]
 } else {
   puts "no violations, so the routing is left as it is"

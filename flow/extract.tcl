@@ -1,6 +1,7 @@
 # Parasitics of the routed wcu database, in a session of its own
 
 read_db $::env(ROUTE_ODB)
+source [file join [file dirname [info script]] net_names.tcl]
 
 # Via resistance
 # The tech LEF gives no cut resistance, so RCX would count every via as a

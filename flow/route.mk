@@ -42,7 +42,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha
 # Two rounds: the second mends what the rerouting of the first moved. Each
 # round extracts its input database in a session of its own first.
 $(BUILD_DIR)/eco1.sha: $(BUILD_DIR)/route.odb FORCE
-	$(call content_hash,$@,$< flow/extract.tcl flow/eco.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
+	$(call content_hash,$@,$< flow/extract.tcl flow/eco.tcl flow/net_names.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
 
 $(BUILD_DIR)/eco1.odb: $(BUILD_DIR)/eco1.sha
 	ROUTE_ODB=$(BUILD_DIR)/route.odb ROUTE_SPEF=$(BUILD_DIR)/route.spef \
@@ -52,7 +52,7 @@ $(BUILD_DIR)/eco1.odb: $(BUILD_DIR)/eco1.sha
 	  $(ROUTE_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco1.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD_DIR)/eco2.sha: $(BUILD_DIR)/eco1.odb FORCE
-	$(call content_hash,$@,$< flow/extract.tcl flow/eco.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
+	$(call content_hash,$@,$< flow/extract.tcl flow/eco.tcl flow/net_names.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco2.sha
 	ROUTE_ODB=$(BUILD_DIR)/eco1.odb ROUTE_SPEF=$(BUILD_DIR)/eco1.spef \

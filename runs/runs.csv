@@ -40,3 +40,7 @@ eco-03,2026-12-24,47e1940,ECO,0.0186,0,0.0040,0,0,,second ECO round from eco-02:
 signoff-02,2026-12-24,47e1940,sign-off,0.0137,0,0.0040,0,0,29015,SIGNOFF FAIL; port buffers pass; slew over on 14 scan-enable pins at FF; power and IR stopped on bracketed instance names; 66 nets without full parasitics
 signoff-03,2026-12-24,bdf6dcd,sign-off,0.0137,0,0.0040,0,0,29015,SIGNOFF OPEN; 25 checks pass; open: IR drop 9.5% on VDD, clock-pin slew 300 ps at TT and port skew 69.6 ps, slew over on 14 scan-enable pins; recorded to runs/signoff.csv
 place-05,2026-12-24,7f58a1b,global route,0.047,0,,0,,27886,52% outline 217.62 x 235.44 um; M8/M9 to the die edge; IR at placement VDD 1.57% VSS 1.31%; scan_en tree 473 buffers 132.6 ps
+cts-04,2026-12-24,7f58a1b,clock tree,0.021,0,-0.010,,,28757,stock tree with leaf balance; 15 request registers within 25 um on SRAM leaves; 3895 clock nets CLOCK and dont_touch; 1834 hold buffers; flops 418 to 540 ps
+route-02,2026-12-24,7f58a1b,detailed route,0.013,0,-0.015,0,0,,GR overflow 0; after GR repair setup +13.0 hold -14.6 ps (847 hold buffers); detailed route 0 violations in 31 min; 822480 um; 870743 vias
+eco-04,2026-12-24,7f58a1b,ECO,0.001,0,-0.0125,0,0,,first ECO round with sign-off's cut resistances: before setup +11.8 hold -7.1 ps; 46 port buffers; 289 buffers in 197 nets; 167 hold buffers; 906 nets rerouted
+eco-05,2026-12-24,8155f22,ECO,,,,,,,second round stopped three times on DRT-1231 (SI pin of g_bank[7] entry 3 data[23] without access point); 473 scan_en tree nets renamed apart from their buffers

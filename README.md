@@ -18,16 +18,17 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-The block is **not signed off**. The flow runs from the RTL to a routed,
-filled database and its GDS, and `signoff run` has run whole on it in both
-modes (run signoff-03). Timing with extracted parasitics, DRC, LVS (as far as
-the kit allows), equivalence, gate-level simulation, coverage and mutants pass.
-Sign-off's verdict is SIGNOFF OPEN: 25 checks pass, and static IR drop, the
-clock checks (clock-pin slew and port-register skew) and the electrical check
-(slew on 14 scan-enable pins) stay open. The project's own clock-tree skew and
-insertion targets and the clock layer rule of the layout report are missed
-too. Every
-miss stands in [signoff/pending](signoff/pending) with its figure and cause.
+The block is **not signed off**. The layout now uses the 52% outline fixed at
+RTL freeze (217.62 x 235.44 um). On it the flow reached a routed database with
+0 routing violations and one ECO round (runs place-05, cts-04, route-02,
+eco-04). The second ECO round stopped in detailed routing on a scan pin left
+without an access point (DRT-1231), so hold on that database is still 12.5 ps
+short, and sign-off's run on it (signoff-04) stopped early on several checks
+because the first round's netlist reused instance names as net names, which
+the ECO stage now renames. The last complete sign-off figures are therefore
+those of signoff-03, on the first outline, and the table below gives both.
+Every miss stands in [signoff/pending](signoff/pending) with its figure and
+cause.
 
 ## RTL freeze and outline
 
@@ -46,8 +47,9 @@ from the die and a few named channel widths (specification, Floorplan).
 ## Targets and measured results
 
 Layout figures come from sign-off's whole run signoff-03 on the database of
-runs route-01c, eco-02 and eco-03 (commit bdf6dcd), unless the run column
-names another. Slack is at SS for setup and the worst corner for hold, with
+runs route-01c, eco-02 and eco-03 (commit bdf6dcd, first outline), unless the
+run column names another. Runs place-05, route-02 and eco-04 are on the 52%
+outline (commits 7f58a1b and 8155f22). Slack is at SS for setup and the worst corner for hold, with
 extracted parasitics and 5% derates. The SRAM Liberty views are typical only,
 so every figure that depends on them is an estimate.
 
@@ -55,25 +57,25 @@ so every figure that depends on them is an estimate.
 |---|---|---|---|
 | Core clock `clk` | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | setup slack +13.7 ps (both modes, every corner) | signoff-03 |
 | Register clock `clk_reg` | 2.5 ns, divided from `clk` | included in the figure above | signoff-03 |
-| Hold | 8 ps uncertainty, checked at FF | hold slack +4.0 ps at the worst corner | signoff-03 |
+| Hold | 8 ps uncertainty, checked at FF | hold slack +4.0 ps at the worst corner; on the 52% outline after one ECO round setup +1.0 ps and hold -12.5 ps (miss) | signoff-03, eco-04 |
 | Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF; shift setup slack +5.42 ns | signoff-03 |
 | Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | met; port-register skew 69.6 ps against 62.5 ps (miss) | signoff-03 |
 | Clock tree | skew 80 ps, insertion 350 ps (420 ps on `clk_reg`) | `clk` skew 164.7 ps, insertion 353.4 ps at SS (miss); `clk_reg` 0.1 ps and 350.8 ps, 66.5 ps from the `clk` mean | eco-03, `make clock-tree` |
 | Clock-pin slew | sign-off's 60 ps at TT | 300 ps on the SRAM leaves (miss) | signoff-03 |
 | Vt mix | SLVT at most 28% of cells | 10.6% | eco-03, `make vt-mix` |
-| Outline | rectangle, width up to 1.4 x height, fixed at RTL freeze | 210.006 x 235.440 um; the 52% outline is 238.0 x 235.44 um | signoff-03 |
-| Utilization | 52% | 58.9% of the core (cells 10,745 um2, macros 18,010 um2, taps) (miss) | signoff-03 |
+| Outline | rectangle, width up to 1.4 x height, fixed at RTL freeze | 217.62 x 235.44 um, 51,236 um2, width 0.92 x height (locked goal 50,990 to 51,480 um2) | place-05, `make check-floorplan` |
+| Utilization | 52% | 52.00% (synthesized cells 8,517 um2, macros 18,010 um2, core 51,017 um2) | place-05, `make check-floorplan` |
 | Size | about 50,000 instances and ten macros | 55,566 synthesized cells, 64,685 placed cells, 12,960 registers | signoff-03 |
 | Pins | host and commit west, flush east, AXI4-Lite and power fail south | 445 pins, 0 off their side | eco-03, `make check-floorplan-final` |
-| Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | eco-03, `make layout-report` |
+| Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | eco-04, `make layout-report` |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M9 | signoff-03 |
-| Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 50,931 M6 and 0 of 21,175 M7 shapes on them | eco-03, `make layout-report` |
-| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 1,836 um below M6 outside pin access on 155 nets (miss) | eco-03, `make layout-report` |
+| Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 53,001 M6 and 0 of 23,378 M7 shapes on them | eco-04, `make layout-report` |
+| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 1,802 um below M6 outside pin access on 158 nets (miss) | eco-04, `make layout-report` |
 | Padding | one site beside scan flops and cells of four or more inputs | 27,137 cells marked, 0 closer than one site | eco-03, `make check-floorplan-final` |
-| Static IR drop | 2% per rail | VDD 9.5%, VSS within 2% (miss) | signoff-03 |
+| Static IR drop | 2% per rail | at placement VDD 1.57%, VSS 1.31% (`make ir-place`); routed: signoff-03 VDD 9.5% (miss) on the first outline, signoff-04 did not run it | place-05, signoff-03 |
 | Power | workload at 800 MHz | 103.7 mW (SRAMs at the specification's 6 and 4 mW) | signoff-03 |
 | DRC, routing | no violation | 0 judged DRC markers, 0 router violations | signoff-03 |
-| Slew | Liberty's 0.32 ns | 1, 9 and 14 scan-enable pins over at SS, TT and FF, worst 0.342 ns (miss) | signoff-03 |
+| Slew | Liberty's 0.32 ns | signoff-03: 1, 9 and 14 scan-enable pins over at SS, TT and FF (miss); the new `scan_en` tree reads 132.6 ps at placement | signoff-03, place-05 |
 | Read latency | at most 8 cycles without contention | 7 cycles by the pipeline; the bench holds every quiet-section read to 8 | bench test=order |
 | Throughput, 8 banks | at least 3.0 bank requests per cycle | 3.136 | signoff-03 bench |
 | Throughput, 4 banks | at least 1.5 | 2.148 | `make bench4` |
@@ -84,38 +86,57 @@ so every figure that depends on them is an estimate.
 
 Every open item stands in [signoff/pending](signoff/pending). The main ones:
 
-- Static IR drop on VDD is 9.5% against 2%. The worst drop sits in the east
-  channel beside ring SRAM B, which the grid reaches only through the M1 and
-  M2 rails, since the M5 straps stop at the macro and the keep-out holds no
-  grid below M8. The grid needs straps in that channel, so the power-grid
-  stage and everything after it must run again.
-- Clock-pin slew at the typical corner reaches 299 ps against 60 ps on the
-  SRAM leaves, whose request registers lie up to tens of um from the buffer at
-  the SRAM clock pin. Port-register skew misses 62.5 ps by 6 ps on two bank
-  registers.
-- The project's clock-tree script reads a `clk` skew of 165 ps against 80 ps
-  at SS (the SRAM leaves are 40 ps early by design, and the rest is the tail
-  of the leaf balance) and an insertion delay of 353 ps against 350 ps.
-- The layout report finds 1,836 um of wire below M6 on 155 clock nets above
-  the leaf level, outside pin access, mostly on nets that repair buffered in
-  the tree stage and that the global router then treats as signal nets.
+- The second ECO round on the 52% layout stopped on a scan flop's SI pin that
+  a new cell beside it left without an access point (DRT-1231). Removing the
+  net's wire and routing again did not help, so the next step is to keep a
+  site free beside new cells or move them. Hold is 12.5 ps short until then.
+- Sign-off has not judged the routed 52% layout. Its run signoff-04 on the
+  first ECO round's database stopped on the netlist checks, power and IR,
+  because that database still had 473 `scan_en` tree nets named like their
+  buffers. DRC-free routing, LVS, the grid, placement, the bench, coverage and
+  mutants passed there. The ECO stage now renames such nets
+  (`flow/net_names.tcl`).
+- Static IR drop: the cause of signoff-03's 9.5% on VDD is fixed in the grid
+  stage (run place-05), and the placement figure meets the 1.6% goal. The
+  routed figure is still to come.
+- The clock tree misses skew and insertion, and the layout report still finds
+  clock wire below M6 above the leaves (1,802 um on 158 nets), since the
+  global router did not hold the nets typed CLOCK to M6 and M7.
+- The hand-off views and the abstract acceptance have not run on the 52%
+  layout, and release 1.0 is not declared.
 
 Weaknesses seen so far:
 
 - One control mutant survives sign-off's draw (19 of 20 caught, the bar is 14):
   bank 4's SRAM read enable stuck at 1 while the core is in reset. It only
-  moves that SRAM's pins while the block ignores its output, and the sweep
-  after reset rewrites every row, so no test at the ports can see it.
+  moves that SRAM's pins, which sign-off's bench may not read from inside the
+  block. The specification now states that every SRAM is idle during the core
+  reset, and the project's reset-x simulation checks the ten SRAM enables at
+  every edge of the reset (`make reset-x-sram-bad` shows it failing on a bank
+  read request that resets to 1). Sign-off's own mutant figure is unchanged.
+- The clock tree is still the stock builder's with delay cells on early
+  leaves. The designed tree of the plan (buffered trunk on M6 and M7, balanced
+  taps per sink region, clock gates as one level at their sinks' centroid) has
+  not been built, so skew and insertion miss by a wide margin.
+- The project's clock-tree script and sign-off read different clock
+  latencies: on the signoff-03 database the script gives a `clk` sink mean of
+  284 ps at SS and sign-off a mean clock arrival of 392 ps (clk_reg 351 and
+  398 ps). Via resistance in the script's extraction was ruled out (no change).
+  Sign-off reads clock-gate Liberty arcs without their `when` conditions,
+  which the script does not, and that is not yet tested.
+- The abstract acceptance script (`flow/acceptance.tcl`, `make acceptance`
+  and `acceptance-bad`) is written but has not produced a verdict: on the
+  signoff-03 abstract its detailed route still had about 9,500 violations at
+  40% when it was stopped, and its port-slack comparison is not written. It is
+  not part of `make signoff`.
+- The hand-off views were built and read back on the signoff-03 database only.
+- On the M8 grid, the VDD straps leave the strips above the north banks and
+  below the south banks 20 um from a VDD strap, where the placement drop map
+  is highest. A smaller VDD to VSS spacing on M8 would halve that; not tried.
 - Sign-off's bench check takes about 45 s against the 40 s aim. The ten runs
   take about 3 s; the rest is the Verilator build of the RTL.
-- The project's clock-tree script and sign-off read different clock
-  latencies: at SS the script gives a `clk` sink mean of 284 ps, and sign-off
-  a mean clock arrival of 391 ps. The cause has not been found, so the
-  script's insertion figure is not yet relied on.
-- On the final database the clock rule of the layout report already fails,
-  so its failing case shows the added clock wire only as a larger figure.
-- `make signoff` was checked with dry runs and by running each of its parts.
-  It has not run end to end from a clean checkout.
+- `make signoff` has not run end to end from a clean checkout. Its parts ran
+  one by one on the same final database.
 - The protocol models are small (one bank, a ring of four entries); what they
   leave out is listed in the models document.
 
@@ -125,11 +146,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the four-state reset simulation and its failing case, synthesis and the
+It runs the four-state reset simulation and its two failing cases, synthesis and the
 flow through placement and a first global route, the floorplan check and its
 failing case, sign-off's early checks on the placed database, and
 `signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants`. A clean
-checkout took 19 minutes on 15 cores at commit db7fcac.
+checkout took 22 minutes on 15 cores at commit 7f58a1b.
 
 Other targets:
 
@@ -143,7 +164,8 @@ Other targets:
 | `make clock-tree` | Skew, insertion delay and port-register spread of each clock at the slow, fast and typical corners |
 | `make vt-mix` | SLVT share of the logic cells |
 | `make scan-shift`, `scan-shift-final` | Shift simulation through every chain of the placed or the final netlist |
-| `make reset-x` | The four-state reset simulation in Icarus |
+| `make reset-x` | The four-state reset simulation in Icarus, with the SRAMs held idle during the core reset |
+| `make ir-place` | Static IR drop of the placed design at the workload's power, with the drop map |
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | Sign-off's design and bench checks |
 | `make bench4` | The project's own workload run at `BANKS` = 4 |

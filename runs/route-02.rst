@@ -100,3 +100,29 @@ What failed or was not checked
 The second ECO round did not finish, so hold is 12.5 ps short on the database
 that sign-off judged (signoff-04). The designed clock tree was not built. The
 hand-off views and the abstract acceptance were not run on this layout.
+
+Sign-off on the first round's database (signoff-04)
+---------------------------------------------------
+
+``signoff run`` judged the eco-04 database with its GDS (SIGNOFF FAIL, 17
+checks passed). DRC, routing, LVS, the grid, placement, macros, corners,
+bench, coverage and mutants passed. The clock check improved on signoff-03::
+
+   fail slew/func/TT: 111.69 ps (at most 60), u_ring.g_ahead[7].stored[3]$_DFF_P_/CLK; 34 of 12960 pins over
+
+and port-register skew passed. Hold missed on one scan path::
+
+   fail hold/func/FF: -0.012483 ns (at least 0), u_commit.append_slot[7]$_SDFF_PP0_/QN to g_bank[3].u_bank.request_read$_SDFF_PP0_/SI; 1 of 27237 endpoints miss
+
+The netlist checks (rtl, structure, crossings, equivalence, gate-level
+simulation), power and parasitics failed on the name clash of the ``scan_en``
+tree::
+
+   ERROR: Cannot add cell `\scan_en_tree_1_0' because a signal with the same name was already created
+   fail SS: 473 of 65604 loaded nets have no or partial parasitics (unrouted or open?): scan_en_tree_2_17, ...
+
+The electrical check passed, but without full parasitics on those 473 nets,
+so the scan-enable slew is not yet shown to meet 0.32 ns. A second run with
+only power and IR on the same database with its nets renamed (signoff-04b)
+passed power; its IR result is given in the README if it finished before
+this record was written.

@@ -8,7 +8,7 @@ order, both for the normal flush and for the power-loss dump. It is one flat
 block, `wcu`, on ASAP7 at 800 MHz with eight 256x128 bank SRAMs and two
 2048x39 ring SRAMs.
 
-![Routed wcu, run eco-03](runs/layout.png)
+![Routed wcu at the 52% outline, run eco-04](runs/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -23,9 +23,12 @@ RTL freeze (217.62 x 235.44 um). On it the flow reached a routed database with
 0 routing violations and one ECO round (runs place-05, cts-04, route-02,
 eco-04). The second ECO round stopped in detailed routing on a scan pin left
 without an access point (DRT-1231), so hold on that database is still 12.5 ps
-short, and sign-off's run on it (signoff-04) stopped early on several checks
-because the first round's netlist reused instance names as net names, which
-the ECO stage now renames. The last complete sign-off figures are therefore
+short. Sign-off's run on it (signoff-04, SIGNOFF FAIL) passed DRC, routing,
+LVS, the grid, placement, macros, corners, the bench, coverage and mutants,
+and read the clock-pin slew at TT down from 300 ps to 111.7 ps (34 pins over
+60 ps) with port-register skew now met. Its netlist checks, power and
+parasitics failed because the first round's database named the 473 `scan_en`
+tree nets like their buffers, which the ECO stage now renames. The last complete sign-off figures are therefore
 those of signoff-03, on the first outline, and the table below gives both.
 Every miss stands in [signoff/pending](signoff/pending) with its figure and
 cause.
@@ -59,9 +62,9 @@ so every figure that depends on them is an estimate.
 | Register clock `clk_reg` | 2.5 ns, divided from `clk` | included in the figure above | signoff-03 |
 | Hold | 8 ps uncertainty, checked at FF | hold slack +4.0 ps at the worst corner; on the 52% outline after one ECO round setup +1.0 ps and hold -12.5 ps (miss) | signoff-03, eco-04 |
 | Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF; shift setup slack +5.42 ns | signoff-03 |
-| Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | met; port-register skew 69.6 ps against 62.5 ps (miss) | signoff-03 |
+| Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | met; port-register skew met on the 52% layout (69.6 ps against 62.5 ps in signoff-03) | signoff-03, signoff-04 |
 | Clock tree | skew 80 ps, insertion 350 ps (420 ps on `clk_reg`) | `clk` skew 164.7 ps, insertion 353.4 ps at SS (miss); `clk_reg` 0.1 ps and 350.8 ps, 66.5 ps from the `clk` mean | eco-03, `make clock-tree` |
-| Clock-pin slew | sign-off's 60 ps at TT | 300 ps on the SRAM leaves (miss) | signoff-03 |
+| Clock-pin slew | sign-off's 60 ps at TT | 111.7 ps on 34 of 12,960 pins (miss; 300 ps on 230 pins in signoff-03) | signoff-04 |
 | Vt mix | SLVT at most 28% of cells | 10.6% | eco-03, `make vt-mix` |
 | Outline | rectangle, width up to 1.4 x height, fixed at RTL freeze | 217.62 x 235.44 um, 51,236 um2, width 0.92 x height (locked goal 50,990 to 51,480 um2) | place-05, `make check-floorplan` |
 | Utilization | 52% | 52.00% (synthesized cells 8,517 um2, macros 18,010 um2, core 51,017 um2) | place-05, `make check-floorplan` |
@@ -75,7 +78,7 @@ so every figure that depends on them is an estimate.
 | Static IR drop | 2% per rail | at placement VDD 1.57%, VSS 1.31% (`make ir-place`); routed: signoff-03 VDD 9.5% (miss) on the first outline, signoff-04 did not run it | place-05, signoff-03 |
 | Power | workload at 800 MHz | 103.7 mW (SRAMs at the specification's 6 and 4 mW) | signoff-03 |
 | DRC, routing | no violation | 0 judged DRC markers, 0 router violations | signoff-03 |
-| Slew | Liberty's 0.32 ns | signoff-03: 1, 9 and 14 scan-enable pins over at SS, TT and FF (miss); the new `scan_en` tree reads 132.6 ps at placement | signoff-03, place-05 |
+| Slew | Liberty's 0.32 ns | no pin over in signoff-04, but the 473 `scan_en` tree nets had no full parasitics there, so this is not yet shown; signoff-03 had 14 scan-enable pins over | signoff-04, signoff-03 |
 | Read latency | at most 8 cycles without contention | 7 cycles by the pipeline; the bench holds every quiet-section read to 8 | bench test=order |
 | Throughput, 8 banks | at least 3.0 bank requests per cycle | 3.136 | signoff-03 bench |
 | Throughput, 4 banks | at least 1.5 | 2.148 | `make bench4` |

@@ -124,5 +124,7 @@ tree::
 The electrical check passed, but without full parasitics on those 473 nets,
 so the scan-enable slew is not yet shown to meet 0.32 ns. A second run with
 only power and IR on the same database with its nets renamed (signoff-04b)
-passed power; its IR result is given in the README if it finished before
-this record was written.
+passed power and read a static drop of 1.35% (9.47 mV) on the worst rail,
+with 103.4 mW in all::
+
+   ir_drop_pct 1.352, ir_drop_mv 9.466, power_mw 103.37 (report.json of signoff-04b)

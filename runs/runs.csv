@@ -45,3 +45,4 @@ route-02,2026-12-24,7f58a1b,detailed route,0.013,0,-0.015,0,0,,GR overflow 0; af
 eco-04,2026-12-24,7f58a1b,ECO,0.001,0,-0.0125,0,0,,first ECO round with sign-off's cut resistances: before setup +11.8 hold -7.1 ps; 46 port buffers; 289 buffers in 197 nets; 167 hold buffers; 906 nets rerouted
 eco-05,2026-12-24,8155f22,ECO,,,,,,,second round stopped three times on DRT-1231 (SI pin of g_bank[7] entry 3 data[23] without access point); 473 scan_en tree nets renamed apart from their buffers
 signoff-04,2026-12-24,8fde8d2,sign-off,0.001,0,-0.0125,0,0,,SIGNOFF FAIL on the eco-04 database; DRC LVS grid routing bench mutants pass; clock-pin slew 111.7 ps at TT on 34 pins; port skew met; netlist checks power parasitics fail on 473 scan_en tree nets named like their buffers
+signoff-04b,2026-12-24,8fde8d2,sign-off,,,,,,,power and IR only on the eco-04 database with 473 nets renamed; power passes (103.4 mW); IR drop 1.35% (9.47 mV) within 2%

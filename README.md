@@ -26,7 +26,9 @@ without an access point (DRT-1231), so hold on that database is still 12.5 ps
 short. Sign-off's run on it (signoff-04, SIGNOFF FAIL) passed DRC, routing,
 LVS, the grid, placement, macros, corners, the bench, coverage and mutants,
 and read the clock-pin slew at TT down from 300 ps to 111.7 ps (34 pins over
-60 ps) with port-register skew now met. Its netlist checks, power and
+60 ps) with port-register skew now met. A run of power and IR alone on the
+same database with its nets renamed (signoff-04b) read a static drop of 1.35%,
+within the 2% limit. Its netlist checks, power and
 parasitics failed because the first round's database named the 473 `scan_en`
 tree nets like their buffers, which the ECO stage now renames. The last complete sign-off figures are therefore
 those of signoff-03, on the first outline, and the table below gives both.
@@ -75,8 +77,8 @@ so every figure that depends on them is an estimate.
 | Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 53,001 M6 and 0 of 23,378 M7 shapes on them | eco-04, `make layout-report` |
 | Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 1,802 um below M6 outside pin access on 158 nets (miss) | eco-04, `make layout-report` |
 | Padding | one site beside scan flops and cells of four or more inputs | 27,137 cells marked, 0 closer than one site | eco-03, `make check-floorplan-final` |
-| Static IR drop | 2% per rail | at placement VDD 1.57%, VSS 1.31% (`make ir-place`); routed: signoff-03 VDD 9.5% (miss) on the first outline, signoff-04 did not run it | place-05, signoff-03 |
-| Power | workload at 800 MHz | 103.7 mW (SRAMs at the specification's 6 and 4 mW) | signoff-03 |
+| Static IR drop | 2% per rail | 1.35% (9.5 mV), worst rail, on the routed 52% layout; 1.57% VDD and 1.31% VSS at placement; signoff-03 read 9.5% on the first outline | signoff-04b, place-05 |
+| Power | workload at 800 MHz | 103.4 mW (SRAMs at the specification's 6 and 4 mW) | signoff-04b |
 | DRC, routing | no violation | 0 judged DRC markers, 0 router violations | signoff-03 |
 | Slew | Liberty's 0.32 ns | no pin over in signoff-04, but the 473 `scan_en` tree nets had no full parasitics there, so this is not yet shown; signoff-03 had 14 scan-enable pins over | signoff-04, signoff-03 |
 | Read latency | at most 8 cycles without contention | 7 cycles by the pipeline; the bench holds every quiet-section read to 8 | bench test=order |
@@ -99,9 +101,10 @@ Every open item stands in [signoff/pending](signoff/pending). The main ones:
   buffers. DRC-free routing, LVS, the grid, placement, the bench, coverage and
   mutants passed there. The ECO stage now renames such nets
   (`flow/net_names.tcl`).
-- Static IR drop: the cause of signoff-03's 9.5% on VDD is fixed in the grid
-  stage (run place-05), and the placement figure meets the 1.6% goal. The
-  routed figure is still to come.
+- Static IR drop is met: the cause of signoff-03's 9.5% on VDD is fixed in
+  the grid stage (run place-05), and sign-off reads 1.35% on the routed 52%
+  layout (run signoff-04b, power and IR only, on the eco-04 database with its
+  nets renamed).
 - The clock tree misses skew and insertion, and the layout report still finds
   clock wire below M6 above the leaves (1,802 um on 158 nets), since the
   global router did not hold the nets typed CLOCK to M6 and M7.

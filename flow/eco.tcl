@@ -159,9 +159,13 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  # The router can stop on a pin without an access point (DRT-1231) on a net
-  # that was not touched, next to a new cell. Those nets lose their wires too,
-  # and the route runs again, at most three times.
+  # The router can stop on a pin without an access point (DRT-1231), often
+  # far from any change, because pin access is searched again around the
+  # wires already in place. The wires of the pin's net and of every net with
+  # a guide over the pin's cell below M5 are taken out, and the route runs
+  # again. After two such attempts every wire goes, and the whole block is
+  # routed again along its guides.
+  set reach [expr {round(0.5 * $dbu)}]
   for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
@@ -170,23 +174,63 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
     if {!$failed} {
       break
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= 3 || [llength $pins] == 0} {
+    set pins [regexp -all -inline {Pin (\S+/\S+) does not hav} $route_log]
+    if {$attempt >= 4 || [llength $pins] == 0} {
       error "detailed route failed: $message"
     }
+    if {$attempt == 3} {
+      set cleared 0
+      foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
+      }
+      puts "pins without access point after two attempts, all $cleared wires removed"
+      continue
+    }
+    set areas {}
     foreach {- pin} $pins {
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "detailed route failed on $pin, which has no net"
+      if {$inst eq "NULL"} {
+        error "detailed route failed on $pin, which is not in the database"
       }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      set box [$inst getBBox]
+      lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
       }
-      puts "pin without access point, its net rerouted: $pin"
+      puts "pin without access point: $pin"
     }
+    set cleared 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+      }
+      set near 0
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > 4} {
+          continue
+        }
+        set box [$guide getBox]
+        foreach area $areas {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            set near 1
+          }
+        }
+      }
+      if {$near} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "wires removed around those pins: $cleared"
   }
   set_case_analysis 0 [get_ports scan_en]
 } else {

@@ -14,7 +14,7 @@ eco: $(BUILD_DIR)/final.odb
 
 # Clock tree
 $(BUILD_DIR)/cts.sha: $(BUILD_DIR)/placed.odb FORCE
-	$(call content_hash,$@,$< flow/cts.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS))
+	$(call content_hash,$@,$< flow/cts.tcl flow/clock_tree.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha
 	PLACED_ODB=$(BUILD_DIR)/placed.odb CTS_ODB=$@ FUNC_SDC=constraints/wcu_func.sdc \
@@ -69,3 +69,12 @@ pictures: $(BUILD_DIR)/final.odb $(BUILD_DIR)/groute.odb
 	PICTURE_ODB=$(BUILD_DIR)/groute.odb PICTURE_KIND=congestion PICTURE_DIR=$(BUILD_DIR)/pictures \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/pictures.tcl
 	ls -l $(BUILD_DIR)/pictures
+
+# Clock buffer table, from which the tree's cluster sizes are taken
+.PHONY: clock-buffers
+clock-buffers:
+	TABLE_CORNER=TT TABLE_LIBS="$(TYPICAL_LIBS)" TABLE_DIR=$(BUILD_DIR)/clock_buffers \
+	  $(OPENROAD_RUN) flow/clock_buffers.tcl > $(BUILD_DIR)/clock_buffers_tt.log 2>&1
+	TABLE_CORNER=SS TABLE_LIBS="$(SLOW_LIBS)" TABLE_DIR=$(BUILD_DIR)/clock_buffers \
+	  $(OPENROAD_RUN) flow/clock_buffers.tcl > $(BUILD_DIR)/clock_buffers_ss.log 2>&1
+	@grep -h '^\(corner\|TT\|SS\) ' $(BUILD_DIR)/clock_buffers_tt.log $(BUILD_DIR)/clock_buffers_ss.log

@@ -763,19 +763,74 @@ Port registers of one interface             Within 5% of the period of
                                             ``clk_reg``)
 ==========================================  ============================
 
-The ``clk`` tree is rooted at the south pin. Its trunk and branches use free M6
-and M7 tracks only, and only the leaf nets, from the last buffer or clock gate to
-the sinks, run lower. On a net above the leaf level, pin access is the via stack
-over a pin and any wire on M1 to M5 within 1 um of that pin. The layout report
-counts all other wire below M6 on such nets as a fault. The SRAM clock pins are
-sinks of the ordinary flop tree, with no macro tree of their own. Each SRAM
-and its ungated request registers share one leaf buffer, placed at the SRAM
-clock pin and tapped two levels above the flop leaves. That leaf is balanced
-to arrive 40 ps ahead of the flop leaves, so the 50 ps SRAM hold against the
-write-data registers is met by the clock, and only the request registers'
-own paths into the SRAM need hold delay (DR-20). The port
-registers of one interface lie up to 200 um apart, so the tree must balance
-them explicitly (DR-21).
+The trees are built by ``flow/clock_tree.tcl`` from the sinks that it finds in
+the placed database, and every register of ``clk`` sees the same six cells from
+the port:
+
+=========  ===================  ======================================  ===============================
+Stage      Cell                 Placed at                               Drives
+=========  ===================  ======================================  ===============================
+Trunk      BUFx16f              2 um inside the ``clk`` pin             The root
+Root       BUFx16f              Centre of all branch buffers            Four level-1 buffers
+Level 1    BUFx16f              Centre of its quarter                   Four level-2 buffers
+Level 2    BUFx16f              Centre of its quarter of the quarter    About 16 branch buffers
+Branch     BUFx12               Centre of its leaf drivers              Up to 6 leaf drivers within
+                                                                        40 um, and the SRAM clock pins
+Leaf       BUFx12, or a copy    Centre of its registers                 Up to 24 clock pins within 30 um
+           of the clock gate
+=========  ===================  ======================================  ===============================
+
+The quarters are cut at the medians of the branch buffers, so every branch of
+the top levels carries about the same load. The spans are half perimeters of
+the cluster's box.
+
+Each clock gate is one level of the tree. Its registers are cut into leaf
+clusters, and each cluster gets its own copy of the gate (ICGx8DC), which takes
+the gate's enable and the test enable of the nearest leaf of the ``scan_en``
+tree. A gated register therefore passes exactly as many cells as a free one,
+and the balance between gated and free branches is structural. The 119 gates
+of the netlist become about 1,200 leaf gates, about 840 um2 in all. Sign-off's
+equivalence check proves the copies as enables.
+
+The cluster sizes come from the buffer table that ``make clock-buffers``
+writes: each cell drives N flop clock pins with 0.46 fF of wire for each pin,
+from a 40 ps input edge. The clock-pin slew limit is 60 ps at TT, so the leaf
+clusters stop at 24 pins, where both leaf cells stay near 25 ps before the
+wire.
+
+=====================  ======  ===============  ===============
+Cell                   Pins    TT delay, slew   SS delay, slew
+=====================  ======  ===============  ===============
+BUFx12_ASAP7_75t_SL    24      27.4, 21.7 ps    35.2, 29.1 ps
+BUFx12_ASAP7_75t_SL    48      33.7, 35.6 ps    43.9, 48.3 ps
+ICGx8DC_ASAP7_75t_L    24      24.7, 24.9 ps    34.3, 36.8 ps
+ICGx4_ASAP7_75t_L      24      39.5, 46.9 ps    54.8, 69.6 ps
+=====================  ======  ===============  ===============
+
+The SRAM clock pins hang on the branch nets, so an SRAM is clocked one leaf
+stage (about 25 ps at SS) ahead of the registers around it. The offset is
+inside the 80 ps skew budget. It gives the SRAM's 50 ps input hold a head
+start against the request registers and gives the read data the same time
+towards the crossbar register (DR-20). The request registers stay on ordinary
+leaves.
+
+``clk_reg`` has 92 registers at the south end of the west zone. Its tree has
+the same stages on a short chain at the registers' centre, which arrives
+about 170 ps before ``clk``. Delay cells at its port then bring its mean
+arrival within 15 ps of ``clk``'s, because the two clocks exchange timed
+paths.
+
+At the clock-tree stage of run cts-05 (placement parasitics, clock nets
+estimated on M5, SS) the ``clk`` flops arrive at 278 to 344 ps, the SRAM clock
+pins at 283 to 308 ps and the ``clk_reg`` flops at 290 to 296 ps.
+
+The trunk, top levels and branch nets are above the leaf level and run on M6
+and M7 only. The leaf nets, from the leaf driver to the sinks, run lower. On a
+net above the leaf level, pin access is the via stack over a pin and any wire
+on M1 to M5 within 1 um of that pin. The layout report counts all other wire
+below M6 on such nets as a fault. The port registers of one interface lie up to
+200 um apart, so the project's clock-tree check holds them to 5% of the period
+around their mean (DR-21).
 
 
 Sizes and margins
@@ -843,8 +898,8 @@ The write buffers hold 8 banks x 6 entries x (128 + 8) bits = 6,528 flops. The
 window, port buffers, pipeline registers, ring buffers, FIFOs and counters bring
 the total to about 15,200. On 20 chains that is 760 flops per chain, within the
 limit of 800. About 1,200 SRAM inputs need hold delay at the fast corner (8 x 138
-bank inputs and 2 x 52 ring inputs), which is why the request registers share
-the SRAM's leaf.
+bank inputs and 2 x 52 ring inputs), which is why the SRAMs are clocked one leaf
+stage early.
 
 Ring and descriptor FIFO
 ------------------------

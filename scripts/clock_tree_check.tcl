@@ -70,7 +70,14 @@ if {$wired_nets > 0} {
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  puts "parasitics: extracted with rcx_patterns.rules, $wired_nets of $signal_nets signal nets routed"
+  # Extraction alone does not annotate the timer: the result goes through a
+  # SPEF. Without it the tree was timed on pin loads only, which read about
+  # 100 ps under sign-off's arrivals.
+  set spef [file join [file dirname $::env(FINAL_ODB)] clock_tree_check_$corner.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  puts "parasitics: extracted with rcx_patterns.rules and read back as SPEF, $wired_nets of $signal_nets signal nets routed"
 } else {
   # Clock nets are estimated on M5, as in the clock tree stage.
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -159,6 +166,13 @@ proc arrivals {} {
   return $found
 }
 
+# Midway between the early and the late arrival, as sign-off's port budgets
+# count them
+proc midway {name} {
+  set pin [dict get $::sink_pin $name]
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
 proc summary {times {kind ""}} {
   set values {}
   set lowest ""
@@ -239,6 +253,7 @@ puts ""
 puts "Port registers (ps, $corner corner, limit 5% of the period around each mean)"
 puts [format "%-8s %-8s %5s %8s %8s %8s %8s %13s" interface clock count min mean max spread "to clock mean"]
 set port_results {}
+set port_registers {}
 dict for {prefix clock} $interfaces {
   set inputs [get_ports -quiet -filter "direction == input" ${prefix}*]
   set outputs [get_ports -quiet -filter "direction == output" ${prefix}*]
@@ -307,6 +322,20 @@ dict for {prefix clock} $interfaces {
     puts "         also on these paths, not judged: [join [lmap {kind count} $kinds {expr {"$kind ($count)"}}] {, }]"
   }
   lappend port_results $prefix $clock [llength $registers] $wrong $worst $spread $farthest $offset
+  dict set port_registers $prefix $registers
+}
+foreach clock [dict keys $periods] {
+  set union {}
+  foreach {prefix port_clock count wrong worst spread farthest offset} $port_results {
+    if {$port_clock eq $clock} {
+      foreach name [dict get $port_registers $prefix] {
+        dict set union $name [midway $name]
+      }
+    }
+  }
+  set own [summary $union]
+  puts [format "%-8s port registers of all interfaces, midway arrival: %d, mean %.1f ps, latest %.1f ps at %s" \
+    $clock [dict get $own count] [dict get $own mean] [dict get $own max] [dict get $own highest]]
 }
 puts ""
 foreach {prefix clock count wrong worst spread farthest offset} $port_results {

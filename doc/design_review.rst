@@ -181,10 +181,10 @@ flow runs are recorded in ``runs/``.
      - At the fast corner about 1,200 SRAM input pins need roughly 25 ps of
        added hold delay.
      - Lesser
-     - The request registers of each SRAM share its leaf buffer, and that
-       leaf is balanced 40 ps ahead of the flop leaves, so the write data
-       needs no hold delay. Run cts-03f needed 2,204 hold buffers in all.
-     - Sign-off hold at FF, run cts-03f
+     - The SRAM clock pins hang on the tree's branch level, one leaf stage
+       (about 25 ps at SS) ahead of the registers, and hold repair pads the
+       rest. Run cts-05 needed 2,880 hold buffers in all.
+     - Sign-off hold at FF, run cts-05
    * - DR-21
      - An interface's port registers can be 200 um apart, yet their clock
        arrivals must stay within 5% of the period of their mean.

@@ -72,6 +72,9 @@ proc port {name layer x0 y0 x1 y1} {
 }
 
 # Chip nets on reserved tracks
+# Each pin runs 1 um along its track inside the margin. Pins of one track
+# width only gave the router cut-spacing errors at the die edge.
+set pin_length [expr {1 * $dbu}]
 # Every TRACK_STEP-th reserved track is routed, always with the first and last.
 set step $::env(TRACK_STEP)
 set tracks {}
@@ -87,17 +90,18 @@ foreach {layer along} {M6 y M7 x} {
   }]
   foreach k $chosen {
     set centre [expr {$margin + 16 + 64 * $k}]
+    set reach $pin_length
     set name chip_${layer}_$k
     if {$along eq "y"} {
-      set net [port ${name}_w $layer 0 [expr {$centre - 16}] 64 [expr {$centre + 16}]]
+      set net [port ${name}_w $layer 0 [expr {$centre - 16}] $reach [expr {$centre + 16}]]
       set far [odb::dbBTerm_create $net ${name}_e]
       set bpin [odb::dbBPin_create $far]
-      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$die_x - 64}] [expr {$centre - 16}] $die_x [expr {$centre + 16}]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$die_x - $reach}] [expr {$centre - 16}] $die_x [expr {$centre + 16}]
     } else {
-      set net [port ${name}_s $layer [expr {$centre - 16}] 0 [expr {$centre + 16}] 64]
+      set net [port ${name}_s $layer [expr {$centre - 16}] 0 [expr {$centre + 16}] $reach]
       set far [odb::dbBTerm_create $net ${name}_n]
       set bpin [odb::dbBPin_create $far]
-      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$centre - 16}] [expr {$die_y - 64}] [expr {$centre + 16}] $die_y
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$centre - 16}] [expr {$die_y - $reach}] [expr {$centre + 16}] $die_y
     }
     $far setIoType OUTPUT
     $bpin setPlacementStatus FIRM
@@ -107,16 +111,39 @@ foreach {layer along} {M6 y M7 x} {
 }
 
 # Net to the placeholder, from the north edge above it
-set pin_x [expr {$monitor_x + 15 * $dbu}]
-set net [port monitor_sense M5 [expr {$pin_x - 12}] [expr {$die_y - 64}] [expr {$pin_x + 12}] $die_y]
+set pin_x [expr {12 + 48 * round(($monitor_x + 15 * $dbu - 12) / 48.0)}]
+set net [port monitor_sense M5 [expr {$pin_x - 16}] [expr {$die_y - $pin_length}] [expr {$pin_x + 16}] $die_y]
 odb::dbITerm_connect [$monitor findITerm sense] $net
 
 # Route
+# The global router counts a reserved band between obstructions as less than
+# a track, so it sends the chip nets round the block. Each chip net is given
+# the guide that a chip owner would: its own track straight across, and the
+# placeholder net a column down to its pin. The detailed router then judges
+# the openings.
 set_routing_layers -signal M2-M7
-# The global router counts a reserved band between obstructions as less
-# than a track, so its overflow is left to the detailed router to judge.
 global_route -verbose -allow_congestion
-detailed_route -output_drc $work/drc.rpt -droute_end_iter 20 -verbose 1
+set half [expr {round(0.3 * $dbu)}]
+proc guide {net layer x0 y0 x1 y1} {
+  set metal [$::tech findLayer $layer]
+  odb::dbGuide_create $net $metal $metal [odb::Rect x $x0 $y0 $x1 $y1] 0
+}
+foreach {layer k} $tracks {
+  set net [$block findNet chip_${layer}_${k}_[expr {$layer eq "M6" ? "w" : "s"}]]
+  $net clearGuides
+  set centre [expr {$margin + 16 + 64 * $k}]
+  if {$layer eq "M6"} {
+    guide $net M6 0 [expr {$centre - $half}] $die_x [expr {$centre + $half}]
+  } else {
+    guide $net M7 [expr {$centre - $half}] 0 [expr {$centre + $half}] $die_y
+  }
+}
+set sense_y [expr {$monitor_y + 15 * $dbu}]
+set net [$block findNet monitor_sense]
+$net clearGuides
+guide $net M5 [expr {$pin_x - $half}] [expr {$sense_y - $half}] [expr {$pin_x + $half}] $die_y
+guide $net M4 [expr {$pin_x - $half}] [expr {$sense_y - $half}] [expr {$pin_x + $half}] [expr {$sense_y + $half}]
+detailed_route -output_drc $work/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 set violations 0
 if {[file exists $work/drc.rpt]} {

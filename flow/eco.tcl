@@ -127,6 +127,19 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 2 -verbose
   repair_timing -hold -hold_margin 4 -verbose
+
+  # Repair resizes cells in place, locked or not, and a larger cell can then
+  # overlap its neighbour. Resized cells are free to move in legalization.
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] && \
+        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr resized
+    }
+  }
+  puts "resized cells free to move: $resized"
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

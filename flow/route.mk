@@ -32,7 +32,7 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.sha
 
 # Detailed route
 $(BUILD_DIR)/route.sha: $(BUILD_DIR)/groute.odb FORCE
-	$(call content_hash,$@,$< flow/route.tcl,$(LIBRARY_SETTINGS))
+	$(call content_hash,$@,$< flow/route.tcl flow/clock_guides.tcl,$(LIBRARY_SETTINGS))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha
 	GROUTE_ODB=$(BUILD_DIR)/groute.odb ROUTE_ODB=$@ REPORT_DIR=$(BUILD_DIR)/reports \

@@ -92,7 +92,8 @@ vt-mix-bad: $(FINAL_ODB)
 # Makefile does not include this fragment.
 OWN_MAKEFILES ?=
 OWN_CHECKS := check-floorplan-final check-floorplan-final-bad scan-shift-final scan-shift-final-bad \
-  reset-x reset-x-bad reset-x-sram-bad clock-tree clock-tree-bad vt-mix vt-mix-bad layout-report layout-report-bad
+  reset-x reset-x-bad reset-x-sram-bad clock-tree clock-tree-bad vt-mix vt-mix-bad layout-report layout-report-bad \
+  acceptance acceptance-bad acceptance-timing acceptance-timing-bad
 
 signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
 	@mkdir -p $(OWN_LOG_DIR)

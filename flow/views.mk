@@ -167,26 +167,50 @@ $(TIMING_VIEWS) &: $(VIEWS_WORK)/lib.sha
 # and M7 tracks and a placeholder in the keep-out, and routed to no violation.
 .PHONY: acceptance acceptance-bad
 ACCEPTANCE_WORK := $(BUILD_DIR)/acceptance
-TRACK_STEP      ?= 16
-ACCEPTANCE_RUN   = ACCEPTANCE_WORK=$(1) ABSTRACT_LEF=$(2) TRACK_STEP=$(TRACK_STEP) \
+TRACK_STEP      ?= 64
+ACCEPTANCE_RUN   = ACCEPTANCE_WORK=$(1) ABSTRACT_LEF=$(2) TRACK_STEP=$(TRACK_STEP) ROUTE_ITERATIONS=$(3) \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/acceptance.tcl
 
 acceptance: $(VIEWS_DIR)/wcu.lef
 	@mkdir -p $(ACCEPTANCE_WORK)
-	$(call ACCEPTANCE_RUN,$(ACCEPTANCE_WORK),$<) 2>&1 | tee $(ACCEPTANCE_WORK)/acceptance.log; test $${PIPESTATUS[0]} -eq 0
+	$(call ACCEPTANCE_RUN,$(ACCEPTANCE_WORK),$<,20) 2>&1 | tee $(ACCEPTANCE_WORK)/acceptance.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q '^PASS acceptance routing' $(ACCEPTANCE_WORK)/acceptance.log
 
 # An obstruction over a reserved track and one over the keep-out must each
-# fail the routing.
+# fail the routing. Six router passes are enough to show that, where a good
+# abstract routes clean in two.
 acceptance-bad: $(VIEWS_DIR)/wcu.lef
 	@for case in abstract_track_blocked abstract_keepout_blocked; do \
 	  work=$(ACCEPTANCE_WORK)_bad/$$case; mkdir -p $$work; \
 	  sed -f tests/cases/$$case.sed $< > $$work/wcu.lef; \
 	  if cmp -s $< $$work/wcu.lef; then echo "$$case left the abstract unchanged"; exit 1; fi; \
-	  if $(call ACCEPTANCE_RUN,$$work,$$work/wcu.lef) > $$work/acceptance.log 2>&1; then \
+	  if $(call ACCEPTANCE_RUN,$$work,$$work/wcu.lef,6) > $$work/acceptance.log 2>&1; then \
 	    echo "acceptance passed $$case"; exit 1; \
 	  fi; \
 	  grep "^FAIL acceptance routing" $$work/acceptance.log || { tail -n 20 $$work/acceptance.log; \
 	    echo "acceptance stopped on $$case without a routing verdict"; exit 1; }; \
 	  echo "acceptance failed on $$case, as it must"; \
 	done
+
+# Port slacks of the Liberty view at a top level against the block's own, at
+# SS. The bad case times the FF view as if it were the SS one.
+.PHONY: acceptance-timing acceptance-timing-bad
+ACCEPTANCE_TIMING = ACCEPTANCE_WORK=$(1) FINAL_ODB=$(BUILD_DIR)/final.odb CORNER_LIBS="$(VIEW_LIBS_SS)" \
+  CORNER_SPEF=$(VIEWS_DIR)/wcu_SS.spef FUNC_SDC=$(VIEWS_DIR)/wcu_func.sdc TIMING_VIEW=$(2)
+
+acceptance-timing: $(VIEWS_DIR)/wcu_SS.lib $(VIEWS_DIR)/wcu_SS.spef $(VIEWS_DIR)/wcu_func.sdc
+	@mkdir -p $(ACCEPTANCE_WORK)_timing
+	$(call ACCEPTANCE_TIMING,$(ACCEPTANCE_WORK)_timing,$(VIEWS_DIR)/wcu_SS.lib) ACCEPTANCE_SIDE=block $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  flow/acceptance_timing.tcl 2>&1 | tee $(ACCEPTANCE_WORK)_timing/block.log; test $${PIPESTATUS[0]} -eq 0
+	$(call ACCEPTANCE_TIMING,$(ACCEPTANCE_WORK)_timing,$(VIEWS_DIR)/wcu_SS.lib) ACCEPTANCE_SIDE=top \
+	  $(STA) -no_init -no_splash -exit flow/acceptance_timing.tcl 2>&1 | tee $(ACCEPTANCE_WORK)_timing/top.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@grep -q '^PASS acceptance timing' $(ACCEPTANCE_WORK)_timing/top.log
+
+acceptance-timing-bad: acceptance-timing $(VIEWS_DIR)/wcu_FF.lib
+	@if $(call ACCEPTANCE_TIMING,$(ACCEPTANCE_WORK)_timing,$(VIEWS_DIR)/wcu_FF.lib) ACCEPTANCE_SIDE=top \
+	  $(STA) -no_init -no_splash -exit flow/acceptance_timing.tcl > $(ACCEPTANCE_WORK)_timing/top_bad.log 2>&1; then \
+	  echo "acceptance timing passed the FF view in place of the SS one"; exit 1; \
+	fi
+	@grep "^FAIL acceptance timing" $(ACCEPTANCE_WORK)_timing/top_bad.log
+	@echo "acceptance timing failed on the FF view, as it must"

@@ -46,3 +46,6 @@ eco-04,2026-12-24,7f58a1b,ECO,0.001,0,-0.0125,0,0,,first ECO round with sign-off
 eco-05,2026-12-24,8155f22,ECO,,,,,,,second round stopped three times on DRT-1231 (SI pin of g_bank[7] entry 3 data[23] without access point); 473 scan_en tree nets renamed apart from their buffers
 signoff-04,2026-12-24,8fde8d2,sign-off,0.001,0,-0.0125,0,0,,SIGNOFF FAIL on the eco-04 database; DRC LVS grid routing bench mutants pass; clock-pin slew 111.7 ps at TT on 34 pins; port skew met; netlist checks power parasitics fail on 473 scan_en tree nets named like their buffers
 signoff-04b,2026-12-24,8fde8d2,sign-off,,,,,,,power and IR only on the eco-04 database with 473 nets renamed; power passes (103.4 mW); IR drop 1.35% (9.47 mV) within 2%
+eco-06,2026-12-24,7bc2664,ECO,0.0024,0,0.0040,0,0,,second round on the eco-04 database; DRT-1231 on the same SI pin cured by removing 50 nets' wires around it; 4 hold buffers; 15 nets rerouted
+signoff-05,2026-12-24,7bc2664,sign-off,0.0024,0,0.0040,0,0,,SIGNOFF FAIL on the eco-06 database; every netlist check power parasitics and slack pass (pending rows removed); clock-pin slew 111.7 ps at TT on 34 pins; record fails on the first outline's figures
+cts-05,2026-12-24,7bc2664,clock tree,0.0099,0,0.0014,,,28998,tree built from the sinks: 119 clock gates with 1075 copies as leaf drivers; 248 branches; 409 tree buffers; 2 clk_reg port delay cells; 2880 hold buffers; flops 278 to 344 ps at SS (placement parasitics)

@@ -1,2 +1,4 @@
-# An M6 obstruction over the first reserved track (k = 2, y = 0.144 um) along the west half
-/^    LAYER M6 DESIGNRULEWIDTH/a\      RECT 0.000 0.120 100.000 0.168 ;
+# An M6 obstruction over reserved track k = 258 (y = 16.528 um) along the west half.
+# The track is in the sample of every TRACK_STEP that divides 64, and away from
+# the block's edge, where a chip net could step round it outside the block.
+/^    LAYER M6 DESIGNRULEWIDTH/a\      RECT 0.000 16.504 100.000 16.552 ;

@@ -89,6 +89,13 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
   global_route -start_incremental
+  # Starting the incremental router drops the extracted parasitics, so they
+  # are read again and repair starts from sign-off's slack. Repair still
+  # estimates what it touches: in round eco-07 it judged the binding paths met
+  # (+9.4 ps) after four resizes, where the routed result missed by 45.1 ps.
+  read_spef -corner slow $::env(ROUTE_SPEF)
+  read_spef -corner fast $::env(ROUTE_SPEF)
+  report_worst_slack -max
 
   set before [dict create]
   foreach inst [$block getInsts] {

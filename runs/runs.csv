@@ -49,3 +49,6 @@ signoff-04b,2026-12-24,8fde8d2,sign-off,,,,,,,power and IR only on the eco-04 da
 eco-06,2026-12-24,7bc2664,ECO,0.0024,0,0.0040,0,0,,second round on the eco-04 database; DRT-1231 on the same SI pin cured by removing 50 nets' wires around it; 4 hold buffers; 15 nets rerouted
 signoff-05,2026-12-24,7bc2664,sign-off,0.0024,0,0.0040,0,0,,SIGNOFF FAIL on the eco-06 database; every netlist check power parasitics and slack pass (pending rows removed); clock-pin slew 111.7 ps at TT on 34 pins; record fails on the first outline's figures
 cts-05,2026-12-24,7bc2664,clock tree,0.0099,0,0.0014,,,28998,tree built from the sinks: 119 clock gates with 1075 copies as leaf drivers; 248 branches; 409 tree buffers; 2 clk_reg port delay cells; 2880 hold buffers; flops 278 to 344 ps at SS (placement parasitics)
+route-03,2026-12-24,dfa17e6,detailed route,0.0075,0,0.0043,0,0,,clean-checkout make signoff; GR 0 overflow 951330 um; after GR repair setup +7.5 hold +4.3 ps (2113 hold buffers); DRT 0 violations in 34 min; 812740 um; clock wire below M6 outside pin access 279.5 um on 44 nets; stopped in eco1 on DPL-0033 (resized locked cell overlapping)
+route-03b,2026-12-24,989f860,detailed route,,,,0,0,,route-03's global route with own guides for the 12 clock nets left below M6: 0 violations; 812623 um; clock wire below M6 outside pin access 19.0 um on 36 nets (88.9 um on 75 nets with one-track guides on all 277)
+eco-07,2026-12-24,989f860,ECO,-0.0451,-1.105,0.00125,0,0,,first round on route-03 with resized cells free to move: before setup -49.7 hold -15.9 ps; 52 port buffers; 264 buffers in 179 nets; 398 hold buffers; routed clock skew 119.6 ps insertion 349.2 ps at SS

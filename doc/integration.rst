@@ -31,7 +31,10 @@ with the release figures. Inside the block the register tree is balanced to
 the core tree at its port. The specification's insertion targets are 350 ps on
 ``clk`` and 420 ps on ``clk_reg``, and the README states whether they are met.
 The chip balances its own tree to the block's mean clock arrival, which the
-Liberty views carry.
+Liberty views carry. On the latest routed layout (run eco-07, not released)
+the port registers arrive on average 272.9 ps after the ``clk`` pin and
+264.9 ps after the ``clk_reg`` pin at SS, midway between the early and late
+arrival. The figures of the released layout replace these.
 
 In scan shift both clocks come from the tester at 100 MHz with ``scan_en`` high.
 In operation ``scan_en`` must be held low.

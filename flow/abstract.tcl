@@ -23,6 +23,8 @@ set pin_shapes {}
 set occupied {}
 set in_pin 0
 set in_obs 0
+set pin_use SIGNAL
+set pin_layer ""
 foreach line $lines {
   set words [string map {; ""} [string trim $line]]
   if {[lindex $words 0] eq "OBS"} {
@@ -34,10 +36,21 @@ foreach line $lines {
     }
     continue
   }
+  # The M8 straps reach the die edge, so OpenROAD also gives each supply
+  # pin edge stubs on M8. The supply pins stay on M9, and M8 is obstructed.
+  if {$in_pin && $pin_use in {POWER GROUND} && ([lindex $words 0] eq "LAYER" && [lindex $words 1] ne "M9" || \
+      [lindex $words 0] eq "RECT" && $pin_layer ne "M9")} {
+    set pin_layer [expr {[lindex $words 0] eq "LAYER" ? [lindex $words 1] : $pin_layer}]
+    continue
+  }
   lappend header $line
   switch -- [lindex $words 0] {
     PIN {
       set in_pin 1
+      set pin_use SIGNAL
+    }
+    USE {
+      set pin_use [lindex $words 1]
     }
     LAYER {
       set pin_layer [lindex $words 1]

@@ -52,3 +52,5 @@ cts-05,2026-12-24,7bc2664,clock tree,0.0099,0,0.0014,,,28998,tree built from the
 route-03,2026-12-24,dfa17e6,detailed route,0.0075,0,0.0043,0,0,,clean-checkout make signoff; GR 0 overflow 951330 um; after GR repair setup +7.5 hold +4.3 ps (2113 hold buffers); DRT 0 violations in 34 min; 812740 um; clock wire below M6 outside pin access 279.5 um on 44 nets; stopped in eco1 on DPL-0033 (resized locked cell overlapping)
 route-03b,2026-12-24,989f860,detailed route,,,,0,0,,route-03's global route with own guides for the 12 clock nets left below M6: 0 violations; 812623 um; clock wire below M6 outside pin access 19.0 um on 36 nets (88.9 um on 75 nets with one-track guides on all 277)
 eco-07,2026-12-24,989f860,ECO,-0.0451,-1.105,0.00125,0,0,,first round on route-03 with resized cells free to move: before setup -49.7 hold -15.9 ps; 52 port buffers; 264 buffers in 179 nets; 398 hold buffers; routed clock skew 119.6 ps insertion 349.2 ps at SS
+eco-08,2026-12-24,abab4d7,ECO,0.0125,0,0.0040,0,0,,second round on eco-07 reading the extraction again before repair: 15 buffers in 19 nets; 9 hold buffers; 45 nets rerouted; after setup +12.5 hold +4.0 ps
+signoff-06,2026-12-24,abab4d7,sign-off,0.0125,0,0.0040,0,0,11063,SIGNOFF FAIL on the eco-08 database (built tree): 27 checks pass incl. equiv slack clocks (TT clock-pin slew 50.5 ps; port skew 56.6 ps) DRC LVS IR 1.31%; electrical fails on 2 ECO repair buffers (0.34 and 0.322 ns); record open (first outline's figures)

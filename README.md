@@ -18,30 +18,27 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not declared. Two layouts
-on the 52% outline (217.62 x 235.44 um) stand:
+The block is **not signed off**, and release 1.0 is not declared. The clock
+tree is now built from the sinks (`flow/clock_tree.tcl`, run cts-05): every
+register passes the same six cells, with each clock gate copied once per leaf
+cluster so that gated and free branches match. After routing and two ECO
+rounds on the 52% outline (runs route-03, eco-07, eco-08), sign-off's whole
+run (signoff-06, SIGNOFF FAIL) passes 27 checks, among them equivalence with
+the clock-gate copies, gate-level simulation, slack (setup +12.5 ps, hold
++4.0 ps), clocks (clock-pin slew 50.5 ps at TT, port-register skew 56.6 ps),
+DRC, LVS, the grid and IR drop (1.31%). It fails only on the slew of two
+repair buffers that the ECO itself added (0.34 and 0.32 ns against 0.32 ns),
+and its record of figures is open until runs/signoff.csv is renewed for the
+52% outline.
 
-- With the stock clock tree, the second ECO round routed clean once the ECO's
-  retry on DRT-1231 also cleared the wires around the pin (run eco-06).
-  Sign-off's whole run on it (signoff-05) passed every netlist check, power,
-  parasitics, slack (setup +2.4 ps, hold +4.0 ps), DRC, LVS, the grid and IR
-  drop. It failed only on the clock-pin slew at TT (111.7 ps on 34 pins) and on
-  the record of figures, which still holds the first outline's. That tree
-  misses skew and insertion by far (169.5 ps and 535 ps when extracted).
-- The clock tree is now built from the sinks (`flow/clock_tree.tcl`, run
-  cts-05): every register passes the same six cells, with each clock gate
-  copied once per leaf cluster so that gated and free branches match. Routed
-  and extracted after one ECO round (eco-07), `clk` reads 349.2 ps of
-  insertion (met) and 119.6 ps of skew (target 80 ps), and `clk_reg` is
-  balanced within 10.5 ps. The remaining skew costs setup: 45.1 ps short on the
-  commit decision loop, whose launch registers are clocked 93 ps after its
-  capture registers. Clock wire below M6 above the leaves fell from 1,802 um
-  to 19.0 um (route-03).
-
-A clean-checkout `make signoff` of commit dfa17e6 stopped in the first ECO
-round (a resized locked cell overlapped its neighbour, now fixed); one of
-commit 989f860 was still running when these figures were taken. Every miss
-stands in [signoff/pending](signoff/pending) with its figure and cause.
+The project's own checks still miss the clock skew (119.6 ps at SS against
+80 ps, where the tree stage's estimate read 65 ps) and the clock layers
+(19.0 um of upper clock wire below M6 with the new clock guides, against
+1,802 um on the stock tree). A clean-checkout `make signoff` of commit
+dfa17e6 stopped in the first ECO round on a legalization fault that is now
+fixed; one of commit 989f860 was still running when these figures were taken.
+Every miss stands in [signoff/pending](signoff/pending) with its figure and
+cause.
 
 ## RTL freeze and outline
 
@@ -59,41 +56,41 @@ from the die and a few named channel widths (specification, Floorplan).
 
 ## Targets and measured results
 
-Sign-off figures come from signoff-05 (commit 7bc2664), on the stock tree's
-routed 52% layout. Clock-tree and routing figures of the built tree come from
-the project's scripts on runs route-03 and eco-07 (commits dfa17e6 and
-989f860). Slack is at SS for setup and the worst corner for hold, with
-extracted parasitics and 5% derates. The SRAM Liberty views are typical only,
-so every figure that depends on them is an estimate.
+Sign-off figures come from signoff-06 (commit abab4d7), on the built tree's
+routed 52% layout after two ECO rounds, and the project's checks ran on the
+same database unless the run column names another. Slack is at SS for setup
+and the worst corner for hold, with extracted parasitics and 5% derates. The
+SRAM Liberty views are typical only, so every figure that depends on them is
+an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | setup slack +2.4 ps on the stock tree; -45.1 ps on the built tree after one ECO round (miss) | signoff-05, eco-07 |
-| Register clock `clk_reg` | 2.5 ns, divided from `clk` | included in the figures above | signoff-05 |
-| Hold | 8 ps uncertainty, checked at FF | +4.0 ps on the stock tree; +1.25 ps on the built tree in the ECO's timing | signoff-05, eco-07 |
-| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF; shift setup slack +5.41 ns | signoff-05 |
-| Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | met; port-register skew 30.8 ps against 62.5 ps | signoff-05 |
-| Clock tree | skew 80 ps, insertion 350 ps (420 ps on `clk_reg`) | built tree: `clk` skew 119.6 ps (miss), insertion 349.2 ps; `clk_reg` 6.5 ps and 287.4 ps, 10.5 ps from the `clk` mean. Stock tree: 169.5 ps and 535.2 ps | eco-07 and signoff-05 databases, `make clock-tree` |
-| Clock-pin slew | sign-off's 60 ps at TT | 111.7 ps on 34 of 12,960 pins on the stock tree (miss); the built tree's leaf drivers are sized for about 25 ps but sign-off has not judged it | signoff-05 |
-| Vt mix | SLVT at most 28% of cells | 10.6% | eco-03, `make vt-mix` |
+| Core clock `clk` | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | setup slack +12.5 ps (both modes, every corner) | signoff-06 |
+| Register clock `clk_reg` | 2.5 ns, divided from `clk` | included in the figure above | signoff-06 |
+| Hold | 8 ps uncertainty, checked at FF | hold slack +4.0 ps at the worst corner | signoff-06 |
+| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF | signoff-06 |
+| Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | met; port-register skew 56.6 ps against 62.5 ps | signoff-06 |
+| Clock tree | skew 80 ps, insertion 350 ps (420 ps on `clk_reg`) | `clk` skew 119.6 ps at SS (miss; 98.2 ps at FF), insertion 349.2 ps; `clk_reg` 6.5 ps and 287.4 ps, 10.5 ps from the `clk` mean. The stock tree read 169.5 ps and 535.2 ps | signoff-06 database, `make clock-tree` |
+| Clock-pin slew | sign-off's 60 ps at TT | 50.5 ps (111.7 ps on the stock tree) | signoff-06 |
+| Vt mix | SLVT at most 28% of cells | 6.7% | signoff-06 database, `make vt-mix` |
 | Outline | rectangle, width up to 1.4 x height, fixed at RTL freeze | 217.62 x 235.44 um, 51,236 um2, width 0.92 x height (locked goal 50,990 to 51,480 um2) | place-05, `make check-floorplan` |
 | Utilization | 52% | 52.00% (synthesized cells 8,517 um2, macros 18,010 um2, core 51,017 um2) | place-05, `make check-floorplan` |
-| Size | about 50,000 instances and ten macros | 55,566 synthesized cells, 65,307 placed cells, 12,960 registers | signoff-05 |
-| Pins | host and commit west, flush east, AXI4-Lite and power fail south | 445 pins, 0 off their side | eco-03, `make check-floorplan-final` |
+| Size | about 50,000 instances and ten macros | 55,566 synthesized cells, 64,632 placed cells, 12,960 registers | signoff-06 |
+| Pins | host and commit west, flush east, AXI4-Lite and power fail south | 445 pins, 0 off their side | signoff-06 database, `make check-floorplan-final` |
 | Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | route-03, `make layout-report` |
-| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M9 | signoff-05 |
+| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M9 | signoff-06 |
 | Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 43,910 M6 and 0 of 19,298 M7 shapes on them | route-03, `make layout-report` |
 | Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 19.0 um below M6 outside pin access on 36 nets, mostly M5 jogs and via landings (miss; 1,802 um on 158 nets in eco-04) | route-03, `make layout-report` |
-| Padding | one site beside scan flops and cells of four or more inputs | 27,137 cells marked, 0 closer than one site | eco-03, `make check-floorplan-final` |
-| Static IR drop | 2% per rail | 1.35% on VSS and 1.21% on VDD (9.5 mV) | signoff-05 |
-| Power | workload at 800 MHz | 103.4 mW (SRAMs at the specification's 6 and 4 mW) | signoff-05 |
-| DRC, routing | no violation | 0 judged DRC markers, 0 router violations | signoff-05 |
-| Slew | Liberty's 0.32 ns | 0 pins over; worst 0.296 ns at SS | signoff-05 |
+| Padding | one site beside scan flops and cells of four or more inputs | 0 cells closer than one site | signoff-06 database, `make check-floorplan-final` |
+| Static IR drop | 2% per rail | 1.31% on the worst rail | signoff-06 |
+| Power | workload at 800 MHz | 104.1 mW (SRAMs at the specification's 6 and 4 mW) | signoff-06 |
+| DRC, routing | no violation | 0 judged DRC markers, 0 router violations | signoff-06 |
+| Slew | Liberty's 0.32 ns | 2 pins over at SS (0.34 and 0.322 ns, repair buffers of the ECO; miss) | signoff-06 |
 | Read latency | at most 8 cycles without contention | 7 cycles by the pipeline; the bench holds every quiet-section read to 8 | bench test=order |
-| Throughput, 8 banks | at least 3.0 bank requests per cycle | 3.136 | signoff-05 bench |
+| Throughput, 8 banks | at least 3.0 bank requests per cycle | 3.136 | signoff-06 bench |
 | Throughput, 4 banks | at least 1.5 | 2.148 | `make bench4` |
-| Scan | full scan, 20 chains of at most 800 flops | 20 chains, longest 678 flops; every chain shifts its pattern | eco-03, `make scan-shift-final` |
-| Coverage, mutants | coverage at RTL freeze in CI | 100% of lines and branches; mutants 100%, control 95% | signoff-05 |
+| Scan | full scan, 20 chains of at most 800 flops | 20 chains, longest 678 flops; every chain shifts its pattern | signoff-06 database, `make scan-shift-final` |
+| Coverage, mutants | coverage at RTL freeze in CI | 100% of lines and branches; mutants 100%, control 95% | signoff-06 |
 
 ## Open items
 
@@ -103,17 +100,16 @@ Every open item stands in [signoff/pending](signoff/pending). The main ones:
   where the clock nets are estimated on M5. The routed upper nets run on M6
   and M7 and the leaves on M2 and M3, so the estimate is off in both
   directions; the earliest registers are the ring's read-ahead buffers and the
-  latest bank 6's write buffer. The skew leaves the commit decision loop
-  45.1 ps short, and the ECO cannot mend it: its repair estimates the nets it
-  touches and judged those paths met (+9.4 ps).
-- Sign-off has not judged the built tree. Its clock-pin slew at TT, the
-  record of figures and a clean-checkout `make signoff` end to end remain.
+  latest bank 6's write buffer.
+- Two repair buffers of the second ECO round are over the 0.32 ns slew limit.
+  A third round was started on that database.
 - Clock wire below M6 above the leaves: 19.0 um on 36 nets, from the detailed
-  router's M5 jogs and landings on nets that the global router kept on M6 and
-  M7.
-- The abstract acceptance routes clean on a sample of reserved tracks of the
-  signoff-03 abstract, but has not run on the 52% layout's views, and its
-  port-slack comparison (`make acceptance-timing`) has not run at all.
+  router's M5 jogs and landings.
+- runs/signoff.csv holds the first outline's figures until a sign-off run of
+  the 52% layout records its own.
+- The views of the built tree's layout, the abstract acceptance on them and
+  its port-slack comparison (`make acceptance-timing`) have not passed yet,
+  and no clean-checkout `make signoff` has run end to end.
 
 Weaknesses seen so far:
 
@@ -125,8 +121,10 @@ Weaknesses seen so far:
   every edge of the reset (`make reset-x-sram-bad` shows it failing on a bank
   read request that resets to 1). Sign-off's own mutant figure is unchanged.
 - The tree copies each clock gate once per leaf cluster (1,075 copies of 119
-  gates, about 750 um2). Sign-off's equivalence check proves clock gates as
-  enables, but it has not yet judged these copies.
+  gates, about 750 um2). Sign-off's equivalence check proves them (signoff-06).
+- The ECO's repair estimates the nets it touches even after the extraction is
+  read again, so it judged the commit decision loop met (+9.4 ps) in eco-07
+  where the routed result missed by 45.1 ps; the next round met it.
 - The built tree needs 2,880 hold buffers at the tree stage against 1,834 for
   the stock tree, mostly on SRAM write-data pins.
 - The project's clock-tree check had timed the tree without parasitics, since

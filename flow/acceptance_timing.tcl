@@ -10,7 +10,9 @@ set work $::env(ACCEPTANCE_WORK)
 set tolerance 10.0
 set interfaces {rd0_ clk 500 rd1_ clk 500 cm_ clk 500 fd_ clk 680 s_axil_ clk_reg 1250}
 file mkdir $work
-suppress_message STA 1212
+if {[info commands suppress_message] ne ""} {
+  suppress_message STA 1212
+}
 
 proc port_slack {port} {
   set slack [get_property $port slack_max]

@@ -33,7 +33,7 @@ and its record of figures is open until runs/signoff.csv is renewed for the
 
 The project's own checks still miss the clock skew (119.6 ps at SS against
 80 ps, where the tree stage's estimate read 65 ps) and the clock layers
-(19.0 um of upper clock wire below M6 with the new clock guides, against
+(19.0 um of upper clock wire below M6 with the new clock guides in run route-03b, against
 1,802 um on the stock tree). A clean-checkout `make signoff` of commit
 dfa17e6 stopped in the first ECO round on a legalization fault that is now
 fixed; one of commit 989f860 was still running when these figures were taken.
@@ -77,10 +77,10 @@ an estimate.
 | Utilization | 52% | 52.00% (synthesized cells 8,517 um2, macros 18,010 um2, core 51,017 um2) | place-05, `make check-floorplan` |
 | Size | about 50,000 instances and ten macros | 55,566 synthesized cells, 64,632 placed cells, 12,960 registers | signoff-06 |
 | Pins | host and commit west, flush east, AXI4-Lite and power fail south | 445 pins, 0 off their side | signoff-06 database, `make check-floorplan-final` |
-| Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | route-03, `make layout-report` |
+| Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | route-03b, `make layout-report` |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M9 | signoff-06 |
-| Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 43,910 M6 and 0 of 19,298 M7 shapes on them | route-03, `make layout-report` |
-| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 19.0 um below M6 outside pin access on 36 nets, mostly M5 jogs and via landings (miss; 1,802 um on 158 nets in eco-04) | route-03, `make layout-report` |
+| Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 43,910 M6 and 0 of 19,298 M7 shapes on them | route-03b, `make layout-report` |
+| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 19.0 um below M6 outside pin access on 36 nets, mostly M5 jogs and via landings (miss; 1,802 um on 158 nets in eco-04) | route-03b, `make layout-report` |
 | Padding | one site beside scan flops and cells of four or more inputs | 0 cells closer than one site | signoff-06 database, `make check-floorplan-final` |
 | Static IR drop | 2% per rail | 1.31% on the worst rail | signoff-06 |
 | Power | workload at 800 MHz | 104.1 mW (SRAMs at the specification's 6 and 4 mW) | signoff-06 |
@@ -107,9 +107,11 @@ Every open item stands in [signoff/pending](signoff/pending). The main ones:
   router's M5 jogs and landings.
 - runs/signoff.csv holds the first outline's figures until a sign-off run of
   the 52% layout records its own.
-- The views of the built tree's layout, the abstract acceptance on them and
-  its port-slack comparison (`make acceptance-timing`) have not passed yet,
-  and no clean-checkout `make signoff` has run end to end.
+- `make views` builds and reads back every view of the built tree's layout
+  (signoff-06 database). The port-slack comparison of the abstract
+  acceptance (`make acceptance-timing`) fails on them: at the top level the
+  Liberty view timed 47 of 399 ports and found no path to the rest, which is
+  not yet diagnosed. No clean-checkout `make signoff` has run end to end.
 
 Weaknesses seen so far:
 

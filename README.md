@@ -111,7 +111,11 @@ Every open item stands in [signoff/pending](signoff/pending). The main ones:
   (signoff-06 database). The port-slack comparison of the abstract
   acceptance (`make acceptance-timing`) fails on them: at the top level the
   Liberty view timed 47 of 399 ports and found no path to the rest, which is
-  not yet diagnosed. No clean-checkout `make signoff` has run end to end.
+  not yet diagnosed. The acceptance route's track-blocked case passed
+  wrongly on the signoff-03 abstract, because its track lay at the block's
+  edge; it now blocks a track inside the block, and neither failing case has
+  been seen failing since. No clean-checkout `make signoff` has run end to
+  end.
 
 Weaknesses seen so far:
 

@@ -27,9 +27,9 @@ run (signoff-06, SIGNOFF FAIL) passes 27 checks, among them equivalence with
 the clock-gate copies, gate-level simulation, slack (setup +12.5 ps, hold
 +4.0 ps), clocks (clock-pin slew 50.5 ps at TT, port-register skew 56.6 ps),
 DRC, LVS, the grid and IR drop (1.31%). It fails only on the slew of two
-repair buffers that the ECO itself added (0.34 and 0.32 ns against 0.32 ns),
-and its record of figures is open until runs/signoff.csv is renewed for the
-52% outline.
+repair buffers that the ECO itself added (0.34 and 0.32 ns against 0.32 ns).
+A second run on the same database with `--record` (signoff-06r) wrote its
+figures to runs/signoff.csv, which held the first outline's until then.
 
 The project's own checks still miss the clock skew (119.6 ps at SS against
 80 ps, where the tree stage's estimate read 65 ps) and the clock layers
@@ -105,8 +105,6 @@ Every open item stands in [signoff/pending](signoff/pending). The main ones:
   A third round was started on that database.
 - Clock wire below M6 above the leaves: 19.0 um on 36 nets, from the detailed
   router's M5 jogs and landings.
-- runs/signoff.csv holds the first outline's figures until a sign-off run of
-  the 52% layout records its own.
 - `make views` builds and reads back every view of the built tree's layout
   (signoff-06 database). The port-slack comparison of the abstract
   acceptance (`make acceptance-timing`) fails on them: at the top level the

@@ -8,7 +8,7 @@ order, both for the normal flush and for the power-loss dump. It is one flat
 block, `wcu`, on ASAP7 at 800 MHz with eight 256x128 bank SRAMs and two
 2048x39 ring SRAMs.
 
-![Routed wcu at the 52% outline, run eco-04](runs/layout.png)
+![Routed wcu at the 52% outline with the built clock tree, run eco-08](runs/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in

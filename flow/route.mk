@@ -39,27 +39,26 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha
 	  $(ROUTE_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Timing ECO
-# Two rounds: the second mends what the rerouting of the first moved. Each
-# round extracts its input database in a session of its own first.
-$(BUILD_DIR)/eco1.sha: $(BUILD_DIR)/route.odb FORCE
-	$(call content_hash,$@,$< flow/extract.tcl flow/eco.tcl flow/net_names.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
+# Each round extracts its input database in a session of its own first, and
+# leaves the routing as it is when that shows no violation. The second round
+# mends what the rerouting of the first moved, and the third the nets of the
+# second's new buffers, whose wire repair could only estimate (eco-08 left
+# two of them over the slew limit at sign-off).
+define eco_round
+$(BUILD_DIR)/eco$(1).sha: $(2) FORCE
+	$$(call content_hash,$$@,$$< flow/extract.tcl flow/eco.tcl flow/net_names.tcl constraints/wcu_func.sdc,$$(LIBRARY_SETTINGS) $$(PLACE_SETTINGS))
 
-$(BUILD_DIR)/eco1.odb: $(BUILD_DIR)/eco1.sha
-	ROUTE_ODB=$(BUILD_DIR)/route.odb ROUTE_SPEF=$(BUILD_DIR)/route.spef \
-	  $(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/extract1.log; test $${PIPESTATUS[0]} -eq 0
-	ROUTE_ODB=$(BUILD_DIR)/route.odb ROUTE_SPEF=$(BUILD_DIR)/route.spef FINAL_ODB=$@ \
-	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports/eco1 \
-	  $(ROUTE_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco1.log; test $${PIPESTATUS[0]} -eq 0
+$(3): $(BUILD_DIR)/eco$(1).sha
+	ROUTE_ODB=$(2) ROUTE_SPEF=$(basename $(2)).spef \
+	  $$(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/extract$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+	ROUTE_ODB=$(2) ROUTE_SPEF=$(basename $(2)).spef FINAL_ODB=$$@ \
+	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports/eco$(1) \
+	  $$(ROUTE_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
 
-$(BUILD_DIR)/eco2.sha: $(BUILD_DIR)/eco1.odb FORCE
-	$(call content_hash,$@,$< flow/extract.tcl flow/eco.tcl flow/net_names.tcl constraints/wcu_func.sdc,$(LIBRARY_SETTINGS) $(PLACE_SETTINGS))
-
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco2.sha
-	ROUTE_ODB=$(BUILD_DIR)/eco1.odb ROUTE_SPEF=$(BUILD_DIR)/eco1.spef \
-	  $(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/extract2.log; test $${PIPESTATUS[0]} -eq 0
-	ROUTE_ODB=$(BUILD_DIR)/eco1.odb ROUTE_SPEF=$(BUILD_DIR)/eco1.spef FINAL_ODB=$@ \
-	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports/eco2 \
-	  $(ROUTE_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco2.log; test $${PIPESTATUS[0]} -eq 0
+$(eval $(call eco_round,1,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/eco1.odb))
+$(eval $(call eco_round,2,$(BUILD_DIR)/eco1.odb,$(BUILD_DIR)/eco2.odb))
+$(eval $(call eco_round,3,$(BUILD_DIR)/eco2.odb,$(BUILD_DIR)/final.odb))
 
 # Pictures of the final layout and of the global-route congestion
 .PHONY: pictures

@@ -129,9 +129,39 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
     $buffer setPlacementStatus PLACED
   }
 
+  # The scan_en and reset trees are fixed against repair, but routing can
+  # leave one of their nets over the slew limit (340 ps at a level-2 input of
+  # the scan_en tree in the clean run of bc2c1e3). Such a net is opened for
+  # this repair alone.
+  set opened {}
+  set unread 0
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+      if {$pin eq ""} {
+        incr unread
+      } elseif {[get_property $pin slew_max] > 256.0} {
+        $net setDoNotTouch 0
+        lappend opened $net
+        break
+      }
+    }
+  }
+  puts "tree nets opened for slew repair: [llength $opened] [lmap net [lrange $opened 0 4] {$net getName}],\
+    $unread tree pins not found by the timer"
+
   # Sign-off extracts again and reads slews up to 10% higher than this
   # session, so repair keeps a margin.
   repair_design -slew_margin 20 -cap_margin 10
+  foreach net $opened {
+    $net setDoNotTouch 1
+  }
   repair_timing -setup -setup_margin 2 -verbose
   repair_timing -hold -hold_margin 4 -verbose
 

@@ -172,16 +172,39 @@ foreach layer $routing_layers {
   if {[llength $rects] == 0} {
     error "abstract: nothing left to obstruct on $name"
   }
-  if {$name in {M6 M7}} {
-    lappend obs_lines "    LAYER $name DESIGNRULEWIDTH [um [$layer getWidth]] ;"
-  } else {
+  if {$name ni {M6 M7}} {
     lappend obs_lines "    LAYER $name ;"
-  }
-  foreach rect $rects {
-    lappend obs_lines "      RECT [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]] ;"
+    foreach rect $rects {
+      lappend obs_lines "      RECT [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]] ;"
+    }
+    set written [llength $rects]
+  } else {
+    # With the kit's USEMINSPACING OBS OFF, OpenROAD's track assignment and
+    # maze router space a wire from an obstruction by the rectangle's drawn
+    # width, and only its checker reads DESIGNRULEWIDTH. A 0.16 um strip
+    # between reserved tracks would close both of them at the wide-metal
+    # spacing, so each strip is written as abutting rectangles no wider than a
+    # wire.
+    set width [$layer getWidth]
+    lappend obs_lines "    LAYER $name DESIGNRULEWIDTH [um $width] ;"
+    set written 0
+    foreach rect $rects {
+      lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x0 y0 x1 y1
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        for {set y $y0} {$y < $y1} {incr y $width} {
+          lappend obs_lines "      RECT [um $x0] [um $y] [um $x1] [um [expr {min($y + $width, $y1)}]] ;"
+          incr written
+        }
+      } else {
+        for {set x $x0} {$x < $x1} {incr x $width} {
+          lappend obs_lines "      RECT [um $x] [um $y0] [um [expr {min($x + $width, $x1)}]] [um $y1] ;"
+          incr written
+        }
+      }
+    }
   }
   puts [format "abstract %-3s %5d obstruction rectangles, %4d pin cut-outs, %4d reserved tracks open" \
-    $name [llength $rects] $pins [expr {[dict exists $reserved $name] ? [dict get $reserved $name] : 0}]]
+    $name $written $pins [expr {[dict exists $reserved $name] ? [dict get $reserved $name] : 0}]]
 }
 lappend obs_lines "  END" "END $design" "" "END LIBRARY"
 

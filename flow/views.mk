@@ -177,19 +177,27 @@ acceptance: $(VIEWS_DIR)/wcu.lef
 	@grep -q '^PASS acceptance routing' $(ACCEPTANCE_WORK)/acceptance.log
 
 # An obstruction over a reserved track and one over the keep-out must each
-# fail the routing. Six router passes are enough to show that, where a good
-# abstract routes clean in two.
+# fail the routing on the net that crosses it, and on no other. Two router
+# passes are enough to show that, where a good abstract routes clean in one.
+# A net that a later pass would move round the obstruction fails the track or
+# keep-out check instead.
 acceptance-bad: $(VIEWS_DIR)/wcu.lef
-	@for case in abstract_track_blocked abstract_keepout_blocked; do \
-	  work=$(ACCEPTANCE_WORK)_bad/$$case; mkdir -p $$work; \
-	  sed -f tests/cases/$$case.sed $< > $$work/wcu.lef; \
-	  if cmp -s $< $$work/wcu.lef; then echo "$$case left the abstract unchanged"; exit 1; fi; \
-	  if $(call ACCEPTANCE_RUN,$$work,$$work/wcu.lef,6) > $$work/acceptance.log 2>&1; then \
-	    echo "acceptance passed $$case"; exit 1; \
+	@for entry in abstract_track_blocked:chip_M6_258_w abstract_keepout_blocked:monitor_sense; do \
+	  bad=$${entry%%:*}; net=$${entry#*:}; \
+	  work=$(ACCEPTANCE_WORK)_bad/$$bad; mkdir -p $$work; \
+	  sed -f tests/cases/$$bad.sed $< > $$work/wcu.lef; \
+	  if cmp -s $< $$work/wcu.lef; then echo "$$bad left the abstract unchanged"; exit 1; fi; \
+	  if $(call ACCEPTANCE_RUN,$$work,$$work/wcu.lef,1) > $$work/acceptance.log 2>&1; then \
+	    echo "acceptance passed $$bad"; exit 1; \
 	  fi; \
 	  grep "^FAIL acceptance routing" $$work/acceptance.log || { tail -n 20 $$work/acceptance.log; \
-	    echo "acceptance stopped on $$case without a routing verdict"; exit 1; }; \
-	  echo "acceptance failed on $$case, as it must"; \
+	    echo "acceptance stopped on $$bad without a routing verdict"; exit 1; }; \
+	  grep "^acceptance: .*$$net" $$work/acceptance.log || { echo "acceptance failed on $$bad but not on $$net"; exit 1; }; \
+	  if grep "^acceptance: " $$work/acceptance.log | grep -v -e "tracks routed, k from" \
+	      -e "track nets and the placeholder net" -e "$$net"; then \
+	    echo "acceptance failed on $$bad for another reason as well"; exit 1; \
+	  fi; \
+	  echo "acceptance failed on $$bad, as it must"; \
 	done
 
 # Port slacks of the Liberty view at a top level against the block's own, at

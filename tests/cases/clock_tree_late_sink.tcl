@@ -6,6 +6,8 @@ foreach pin [get_fanin -to [get_ports -filter "direction == output" rd0_*] -star
   }
 }
 set name [lindex [lsort [dict keys $clock_pins]] 0]
+# The tree's nets are fixed against repair, which insert_buffer respects
+[[sta::sta_to_db_pin [dict get $clock_pins $name]] getNet] setDoNotTouch 0
 for {set index 0} {$index < 4} {incr index} {
   insert_buffer -load_pins [dict get $clock_pins $name] -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name late_sink_$index
 }

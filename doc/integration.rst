@@ -70,9 +70,10 @@ stays done until the next core reset, even if ``pwr_fail`` falls again.
 Port budgets
 ============
 
-The budgets are external delays, relative to the average clock arrival at the
-block's port registers, with 0 ps minimum delay. The chip's timing uses the
-block's Liberty view, which carries the inside part.
+The budgets are external delays with 0 ps minimum delay. Each counts from the
+late clock arrival at one port register of its interface, which the hand-off
+SDC names with ``-reference_pin``. The chip's timing uses the block's Liberty
+view, which carries the inside part and the block's own clock insertion.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,22 @@ block's Liberty view, which carries the inside part.
 
 The resets and ``pwr_fail`` are asynchronous and carry no budget. The scan ports
 are timed only in shift mode.
+
+At the top level the view is timed with propagated clocks, since it holds the
+block's clock tree as clock tree paths. An input then gets the budget plus the
+reference register's clock arrival as its external delay, and an output the
+budget minus that arrival. The arrivals are in the README with the release
+figures. Timed so at SS, the view gives the block's own port slacks within
+4.2 ps on the functional ports and 11.9 ps on the scan ports, whose 100 um port
+nets the view can only hold as a pin load (``make acceptance-timing``).
+
+The views carry no derate, because ``write_timing_model`` sets the SDC's
+derates aside, and each setup margin is one number that a derate at the top
+cannot split again. A chip that applies its own 5% OCV to the view therefore
+reads input slacks more optimistic than the block's signed-off ones, by about
+5% of the inside data delay and the capture latency (``fd_ready`` reads
++115.5 ps underated against +78.6 ps signed off). The signed-off slacks are the
+block's.
 
 
 Physical interface
@@ -179,6 +196,15 @@ to M9, except the reserved tracks on M6 and M7, which stay open for chip nets,
 and the keep-out on M1 to M7, which stays open for the process monitor. The
 chip's router may use those openings and nothing else over the block.
 
+``make acceptance`` uses the abstract as a chip owner would. It places ``wcu``
+in a small top die, routes a chip net along every 64th reserved track of M6
+and M7 (the first and last included) right across the block, places a 30 x 30
+um placeholder in the keep-out and routes a net to its M1 pin down through
+every layer from M7, and passes only with no routing violation, every chip net
+on its own track and the placeholder net on M1 to M7 inside the keep-out.
+``make acceptance-bad`` shows it failing on an abstract with an obstruction
+over reserved M6 track 258 and on one with an M4 obstruction over the keep-out.
+
 
 Hand-off views
 ==============
@@ -205,7 +231,10 @@ writes the obstructions itself. Each layer from M1 to M9 is covered to the die
 edge, except the keep-out on M1 to M7, a band 0.048 um to either side of each
 reserved track on M6 and M7, and one routing pitch around each pin. The M6 and
 M7 obstructions carry a design-rule width of 0.032 um, so a chip wire on a
-reserved track needs only the minimum spacing to them.
+reserved track needs only the minimum spacing to them. They are also written
+as abutting rectangles no wider than a wire, because the kit's technology LEF
+sets USEMINSPACING OBS OFF, and OpenROAD's router then spaces a wire from an
+obstruction by its drawn width and would see every reserved track as closed.
 
 The committed SDC files take their port budgets from sign-off helpers that an
 integrator does not have. The hand-off SDC files are the same constraints
@@ -218,10 +247,10 @@ sign-off's.
 Each Liberty view is written in a session with only its corner loaded, because
 with both loaded the fast view would get the slow clock-to-output. The views
 come from the functional constraints without driving cells, since the chip
-times its own drivers, and with ``scan_en`` free, so they carry the scan ports
-and the chip's case analysis picks the mode. They are written from the
-constraints as the flow uses them, including the 5% timing derates, and their
-supplies are pg_pins. The SRAM views are typical only, so every arc that
+times its own drivers, and each input keeps the transition that its driving
+cell gives, as a set_input_transition. ``scan_en`` is left free, so the views
+carry the checks of the scan flops and clock gates, and the chip's case
+analysis on ``scan_en`` turns them off. The supplies are pg_pins. The SRAM views are typical only, so every arc that
 passes an SRAM is an estimate at SS and FF. ``make views PARASITICS=estimated`` gives views from an
 unrouted database, for early top-level work only.
 

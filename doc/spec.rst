@@ -823,6 +823,13 @@ paths.
 At the clock-tree stage of run cts-05 (placement parasitics, clock nets
 estimated on M5, SS) the ``clk`` flops arrive at 278 to 344 ps, the SRAM clock
 pins at 283 to 308 ps and the ``clk_reg`` flops at 290 to 296 ps.
+Routed and extracted (run route-04), the ``clk`` sinks arrive at 232.5 to
+303.6 ps at SS, a skew of 71.1 ps (54.3 ps at FF, 60.0 ps at TT), and the
+``clk_reg`` flops at 280.9 to 287.4 ps. The upper nets then lie on M6 and M7,
+which the clock guides of the routing stage hold them to, and the leaf nets on
+M2 and M3, so the tree stage's M5 estimate misjudges both levels. The earliest
+registers are the ring's read-ahead buffers and the latest are in bank 6's
+write buffer.
 
 The trunk, top levels and branch nets are above the leaf level and run on M6
 and M7 only. The leaf nets, from the leaf driver to the sinks, run lower. On a

@@ -159,6 +159,47 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
   # Sign-off extracts again and reads slews up to 10% higher than this
   # session, so repair keeps a margin.
   repair_design -slew_margin 20 -cap_margin 10
+
+  # Repair leaves a long tree net as it is when it finds no buffer position
+  # that helps (scan_en_tree_3_1_net, 341 ps at its far loads after three
+  # rounds in the release run). The loads over the margin then get a buffer
+  # of the tree's own cell at their centre.
+  set split 0
+  foreach net $opened {
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+      if {$pin ne "" && [get_property $pin slew_max] > 256.0} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set name "[$driver getName]_split"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set far_net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    $far_net setDoNotTouch 1
+    incr split
+  }
+  puts "tree nets split at their far loads: $split"
   foreach net $opened {
     $net setDoNotTouch 1
   }

@@ -31,10 +31,12 @@ with the release figures. Inside the block the register tree is balanced to
 the core tree at its port. The specification's insertion targets are 350 ps on
 ``clk`` and 420 ps on ``clk_reg``, and the README states whether they are met.
 The chip balances its own tree to the block's mean clock arrival, which the
-Liberty views carry. On the latest routed layout (run eco-07, not released)
-the port registers arrive on average 272.9 ps after the ``clk`` pin and
-264.9 ps after the ``clk_reg`` pin at SS, midway between the early and late
-arrival. The figures of the released layout replace these.
+Liberty views carry. On the release 1.0 layout (run eco-14) the port
+registers arrive on average 251.9 ps after the ``clk`` pin and 264.2 ps after
+the ``clk_reg`` pin at SS, as sign-off counts them (200.6 ps and 196.2 ps at
+TT, 173.6 ps and 159.5 ps at FF). The
+``clk`` tree has 72.3 ps of skew and 305.0 ps of insertion at SS, and the
+``clk_reg`` tree 287.6 ps of insertion.
 
 In scan shift both clocks come from the tester at 100 MHz with ``scan_en`` high.
 In operation ``scan_en`` must be held low.

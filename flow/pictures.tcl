@@ -1,4 +1,4 @@
-# Pictures of the routed wcu: the layout, the clock nets and the global-route congestion
+# Pictures of the routed wcu: the layout, the clock nets, the cells alone and the global-route congestion
 
 foreach lef [list $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)] {
   read_lef $lef
@@ -36,6 +36,11 @@ if {$::env(PICTURE_KIND) eq "congestion"} {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Nets/Clock" visible true
     save_image -width 500 FOLDER/clock.png
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Blockages/Placement" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -width 500 FOLDER/floorplan.png
   }]
 }
 gui::show $pictures false

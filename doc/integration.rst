@@ -108,8 +108,9 @@ are timed only in shift mode.
 At the top level the view is timed with propagated clocks, since it holds the
 block's clock tree as clock tree paths. An input then gets the budget plus the
 reference register's clock arrival as its external delay, and an output the
-budget minus that arrival. The arrivals are in the README with the release
-figures. Timed so at SS, the view gives the block's own port slacks within
+budget minus that arrival. On release 1.0 every ``clk`` budget counts from
+an arrival of 259.2 ps and every ``clk_reg`` budget from 272.1 ps at SS,
+without derates. Timed so at SS, the view gives the block's own port slacks within
 4.2 ps on the functional ports and 11.9 ps on the scan ports, whose 100 um port
 nets the view can only hold as a pin load (``make acceptance-timing``).
 

@@ -8,7 +8,10 @@ order, both for the normal flush and for the power-loss dump. It is one flat
 block, `wcu`, on ASAP7 at 800 MHz with eight 256x128 bank SRAMs and two
 2048x39 ring SRAMs.
 
-![Routed wcu at the 52% outline with the built clock tree, run eco-08](runs/layout.png)
+![wcu at the 52% outline: eight bank SRAMs in two rows, the two ring SRAMs on the east side and the keep-out at the north-east corner, release 1.0 database (eco-14)](runs/floorplan.png)
+
+The routed layout and the clock nets of the same database are in
+[runs/layout.png](runs/layout.png) and [runs/clock.png](runs/clock.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -18,27 +21,30 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not declared. The clock
-tree is now built from the sinks (`flow/clock_tree.tcl`, run cts-05): every
-register passes the same six cells, with each clock gate copied once per leaf
-cluster so that gated and free branches match. After routing and two ECO
-rounds on the 52% outline (runs route-03, eco-07, eco-08), sign-off's whole
-run (signoff-06, SIGNOFF FAIL) passes 27 checks, among them equivalence with
-the clock-gate copies, gate-level simulation, slack (setup +12.5 ps, hold
-+4.0 ps), clocks (clock-pin slew 50.5 ps at TT, port-register skew 56.6 ps),
-DRC, LVS, the grid and IR drop (1.31%). It fails only on the slew of two
-repair buffers that the ECO itself added (0.34 and 0.32 ns against 0.32 ns).
-A second run on the same database with `--record` (signoff-06r) wrote its
-figures to runs/signoff.csv, which held the first outline's until then.
+Release 1.0 is commit e716825. The block is **not signed off**: sign-off's
+electrical check stays open on two pins of the `scan_en` tree, and the
+project's layout report misses on 19 um of upper clock wire below M6. Both
+stand in [signoff/pending](signoff/pending) with their figures and causes.
 
-The project's own checks still miss the clock skew (119.6 ps at SS against
-80 ps, where the tree stage's estimate read 65 ps) and the clock layers
-(19.0 um of upper clock wire below M6 with the new clock guides in run route-03b, against
-1,802 um on the stock tree). A clean-checkout `make signoff` of commit
-dfa17e6 stopped in the first ECO round on a legalization fault that is now
-fixed; one of commit 989f860 was still running when these figures were taken.
-Every miss stands in [signoff/pending](signoff/pending) with its figure and
-cause.
+The release run (`make signoff` from a clean clone, record
+[runs/release-1.0.rst](runs/release-1.0.rst)) rebuilt the block from synthesis
+to GDS in 2 h 26 min and judged it. Sign-off passes 27 checks, among them
+equivalence, gate-level simulation, crossings, mutants, slack in both modes at
+every corner (setup +44.8 ps, hold +4.0 ps), clocks (clock-pin slew 50.8 ps at
+TT, port-register skew 33.7 ps), DRC, LVS, the grid and IR drop (1.31%) and
+the lock. Its electrical check is open on `scan_en_tree_2_2/A` (0.338 ns
+against 0.32 ns at SS) and `scan_en_tree_2_5/A` (0.320 ns), the far loads of a
+long `scan_en` tree net that the ECO's repair leaves as it is. Its record item
+failed because runs/signoff.csv held signoff-06's figures, and a `--record`
+run on the release database renewed them. The project's checks pass apart from
+the layout report. `make signoff` took 3 h 35 min, and
+`signoff run --release` on the same database failed on the open electrical
+row alone (28 passed).
+
+After the release, the ECO splits such a tree net at its far loads. On the
+release database that round (eco-15) left no slew violation, and sign-off's
+electrical check then passed all 13 items. It is not in a clean-checkout run
+yet, so the row stays open.
 
 ## RTL freeze and outline
 
@@ -56,64 +62,58 @@ from the die and a few named channel widths (specification, Floorplan).
 
 ## Targets and measured results
 
-Sign-off figures come from signoff-06 (commit abab4d7), on the built tree's
-routed 52% layout after two ECO rounds, and the project's checks ran on the
-same database unless the run column names another. Slack is at SS for setup
-and the worst corner for hold, with extracted parasitics and 5% derates. The
-SRAM Liberty views are typical only, so every figure that depends on them is
-an estimate.
+Figures come from the release run of commit e716825 (runs route-05 to
+signoff-08, database eco-14), with the project's checks on the same database.
+Slack is at SS for setup and the worst corner for hold, with extracted
+parasitics and 5% derates. The SRAM Liberty views are typical only, so every
+figure that depends on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | setup slack +12.5 ps (both modes, every corner) | signoff-06 |
-| Register clock `clk_reg` | 2.5 ns, divided from `clk` | included in the figure above | signoff-06 |
-| Hold | 8 ps uncertainty, checked at FF | hold slack +4.0 ps at the worst corner | signoff-06 |
-| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF | signoff-06 |
-| Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | met; port-register skew 56.6 ps against 62.5 ps | signoff-06 |
-| Clock tree | skew 80 ps, insertion 350 ps (420 ps on `clk_reg`) | `clk` skew 119.6 ps at SS (miss; 98.2 ps at FF), insertion 349.2 ps; `clk_reg` 6.5 ps and 287.4 ps, 10.5 ps from the `clk` mean. The stock tree read 169.5 ps and 535.2 ps | signoff-06 database, `make clock-tree` |
-| Clock-pin slew | sign-off's 60 ps at TT | 50.5 ps (111.7 ps on the stock tree) | signoff-06 |
-| Vt mix | SLVT at most 28% of cells | 6.7% | signoff-06 database, `make vt-mix` |
-| Outline | rectangle, width up to 1.4 x height, fixed at RTL freeze | 217.62 x 235.44 um, 51,236 um2, width 0.92 x height (locked goal 50,990 to 51,480 um2) | place-05, `make check-floorplan` |
-| Utilization | 52% | 52.00% (synthesized cells 8,517 um2, macros 18,010 um2, core 51,017 um2) | place-05, `make check-floorplan` |
-| Size | about 50,000 instances and ten macros | 55,566 synthesized cells, 64,632 placed cells, 12,960 registers | signoff-06 |
-| Pins | host and commit west, flush east, AXI4-Lite and power fail south | 445 pins, 0 off their side | signoff-06 database, `make check-floorplan-final` |
-| Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | route-03b, `make layout-report` |
-| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M9 | signoff-06 |
-| Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 43,910 M6 and 0 of 19,298 M7 shapes on them | route-03b, `make layout-report` |
-| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 19.0 um below M6 outside pin access on 36 nets, mostly M5 jogs and via landings (miss; 1,802 um on 158 nets in eco-04) | route-03b, `make layout-report` |
-| Padding | one site beside scan flops and cells of four or more inputs | 0 cells closer than one site | signoff-06 database, `make check-floorplan-final` |
-| Static IR drop | 2% per rail | 1.31% on the worst rail | signoff-06 |
-| Power | workload at 800 MHz | 104.1 mW (SRAMs at the specification's 6 and 4 mW) | signoff-06 |
-| DRC, routing | no violation | 0 judged DRC markers, 0 router violations | signoff-06 |
-| Slew | Liberty's 0.32 ns | 2 pins over at SS (0.34 and 0.322 ns, repair buffers of the ECO; miss) | signoff-06 |
+| Core clock `clk` | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | setup slack +44.8 ps (both modes, every corner) | signoff-08 |
+| Register clock `clk_reg` | 2.5 ns, divided from `clk` | included in the figure above | signoff-08 |
+| Hold | 8 ps uncertainty, checked at FF | hold slack +4.0 ps at FF | signoff-08 |
+| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF | signoff-08 |
+| Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | met; port-register skew 33.7 ps against 62.5 ps | signoff-08 |
+| Clock tree | skew 80 ps, insertion 350 ps (420 ps on `clk_reg`) | `clk` skew 72.3 ps at SS, 60.9 ps at TT, 55.3 ps at FF; insertion 305.0 ps; `clk_reg` 287.6 ps, 12.9 ps from the `clk` mean | eco-14, `make clock-tree` |
+| Clock-pin slew | sign-off's 60 ps at TT | 50.8 ps | signoff-08 |
+| Vt mix | SLVT at most 28% of cells | 6.7% (4,326 of 64,319 logic cells) | eco-14, `make vt-mix` |
+| Outline | rectangle, width up to 1.4 x height, fixed at RTL freeze | 217.62 x 235.44 um, 51,236 um2, width 0.92 x height (locked goal 50,990 to 51,480 um2) | signoff-08, `make check-floorplan-final` |
+| Utilization | 52% | 52.00% (synthesized cells 8,517 um2, macros 18,010 um2, core 51,017 um2) | eco-14, `make check-floorplan-final` |
+| Size | about 50,000 instances and ten macros | 55,566 synthesized cells, 64,319 placed cells, 12,960 registers | signoff-08 |
+| Pins | host and commit west, flush east, AXI4-Lite and power fail south | 445 pins, 0 off their side | eco-14, `make check-floorplan-final` |
+| Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | eco-14, `make layout-report` |
+| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M9 | signoff-08 |
+| Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 45,867 M6 and 0 of 19,642 M7 shapes on them | eco-14, `make layout-report` |
+| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 18.96 um below M6 outside pin access on 36 nets, M5 jogs and via landings (miss; 1,802 um on the stock tree) | eco-14, `make layout-report` |
+| Padding | one site beside scan flops and cells of four or more inputs | 0 cells closer than one site | eco-14, `make check-floorplan-final` |
+| Static IR drop | 2% per rail | 1.31% on the worst rail | signoff-08 |
+| Power | workload at 800 MHz | 104.1 mW (SRAMs at the specification's 6 and 4 mW) | signoff-08 |
+| DRC, routing | no violation | 0 judged DRC markers, 0 router violations | signoff-08 |
+| Slew | Liberty's 0.32 ns | 2 pins over (0.338 and 0.320 ns at SS, 0.341 ns at FF) on the `scan_en` tree; miss. 0 after the post-release tree split (eco-15) | signoff-08, eco-15 |
 | Read latency | at most 8 cycles without contention | 7 cycles by the pipeline; the bench holds every quiet-section read to 8 | bench test=order |
-| Throughput, 8 banks | at least 3.0 bank requests per cycle | 3.136 | signoff-06 bench |
+| Throughput, 8 banks | at least 3.0 bank requests per cycle | 3.136 | signoff-08 bench |
 | Throughput, 4 banks | at least 1.5 | 2.148 | `make bench4` |
-| Scan | full scan, 20 chains of at most 800 flops | 20 chains, longest 678 flops; every chain shifts its pattern | signoff-06 database, `make scan-shift-final` |
-| Coverage, mutants | coverage at RTL freeze in CI | 100% of lines and branches; mutants 100%, control 95% | signoff-06 |
+| Scan | full scan, 20 chains of at most 800 flops | 20 chains, longest 678 flops; every chain shifts its pattern | eco-14, `make scan-shift-final` |
+| Coverage, mutants | coverage at RTL freeze in CI | 100% of lines and branches; mutants 100%, control 95% | signoff-08 |
+| Abstract acceptance | top-level owner accepts the abstract | routing over 31 reserved tracks and into the keep-out with 0 violations; the Liberty view at a top level gives the block's port slacks within 4.2 ps (11.9 ps on the scan ports); both bad abstracts and the swapped view fail | eco-14 views, `make acceptance`, `acceptance-timing` |
 
 ## Open items
 
-Every open item stands in [signoff/pending](signoff/pending). The main ones:
+Every open item stands in [signoff/pending](signoff/pending):
 
-- Skew of the built tree: 119.6 ps routed against 65 ps at the tree stage,
-  where the clock nets are estimated on M5. The routed upper nets run on M6
-  and M7 and the leaves on M2 and M3, so the estimate is off in both
-  directions; the earliest registers are the ring's read-ahead buffers and the
-  latest bank 6's write buffer.
-- Two repair buffers of the second ECO round are over the 0.32 ns slew limit.
-  A third round was started on that database.
-- Clock wire below M6 above the leaves: 19.0 um on 36 nets, from the detailed
-  router's M5 jogs and landings.
-- `make views` builds and reads back every view of the built tree's layout
-  (signoff-06 database). The port-slack comparison of the abstract
-  acceptance (`make acceptance-timing`) fails on them: at the top level the
-  Liberty view timed 47 of 399 ports and found no path to the rest, which is
-  not yet diagnosed. The acceptance route's track-blocked case passed
-  wrongly on the signoff-03 abstract, because its track lay at the block's
-  edge; it now blocks a track inside the block, and neither failing case has
-  been seen failing since. No clean-checkout `make signoff` has run end to
-  end.
+- Slew on the `scan_en` tree (sign-off's electrical check): one BUFx12f of the
+  tree drives eight level-2 buffers spread over 60 x 90 um, and the routed net
+  reaches 0.338 ns at its far end at SS. The tree was sized at placement, the
+  ECO's third round opens such nets to repair, and repair left this one as it
+  was. The post-release split of the net at its far loads (eco-15) passed
+  sign-off's electrical check on the release database and waits for the next
+  clean-checkout run.
+- Clock wire below M6 above the leaves: 18.96 um on 36 nets, from M5 jogs and
+  via landings of the detailed router on the upper nets. Layer ranges for
+  clock nets, own M6 and M7 guides for the nets left low, and one-track guides
+  on all upper nets were tried; the second gave this figure (from 1,802 um on
+  the stock tree).
 
 Weaknesses seen so far:
 
@@ -125,17 +125,26 @@ Weaknesses seen so far:
   every edge of the reset (`make reset-x-sram-bad` shows it failing on a bank
   read request that resets to 1). Sign-off's own mutant figure is unchanged.
 - The tree copies each clock gate once per leaf cluster (1,075 copies of 119
-  gates, about 750 um2). Sign-off's equivalence check proves them (signoff-06).
+  gates, about 750 um2). Sign-off's equivalence check proves them.
+- The `clk` skew of 72.3 ps at SS leaves 7.7 ps to the target. A trim of the
+  early leaves on the routed database was tried and dropped, because it needed
+  822 hold buffers against 96 (runs/route-04.rst).
 - The ECO's repair estimates the nets it touches even after the extraction is
-  read again, so it judged the commit decision loop met (+9.4 ps) in eco-07
-  where the routed result missed by 45.1 ps; the next round met it.
-- The built tree needs 2,880 hold buffers at the tree stage against 1,834 for
-  the stock tree, mostly on SRAM write-data pins.
-- The project's clock-tree check had timed the tree without parasitics, since
-  extraction alone does not annotate the timer. It now reads the extraction
-  back and matches sign-off's port-register arrivals within 0.2 ps
-  (signoff-05 record); its `clk` port-register set has 499 registers against
-  sign-off's 534.
+  read again, so a round can judge paths met that the routed result misses;
+  the later rounds mend that, and each ends with its own extraction.
+- The built tree needs 2,880 hold buffers at the tree stage, mostly on SRAM
+  write-data pins.
+- The project's clock-tree check times a `clk` port-register set of 499
+  registers against sign-off's 534, and matches sign-off's arrivals within
+  0.2 ps on those.
+- The Liberty views carry no derate (`write_timing_model` sets them aside), so
+  a chip that derates them reads input slacks more optimistic than the block's
+  signed-off ones; the integration notes give the size. The scan ports differ
+  by up to 11.9 ps between the view and the block, because the view holds
+  their 100 um port nets as a pin load.
+- The abstract acceptance cannot see an M1 obstruction in the keep-out, since
+  the router accepts an obstruction over a pin and M1 is no signal layer at the
+  top level.
 - On the M8 grid, the VDD straps leave the strips above the north banks and
   below the south banks 20 um from a VDD strap, where the placement drop map
   is highest. A smaller VDD to VSS spacing on M8 would halve that; not tried.
@@ -154,7 +163,7 @@ It runs the four-state reset simulation and its two failing cases, synthesis and
 flow through placement and a first global route, the floorplan check and its
 failing case, sign-off's early checks on the placed database, and
 `signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants`. A clean
-checkout took 22 minutes on 15 cores at commit 7f58a1b.
+checkout took 21 minutes on 15 cores at commit aa0e57a, beside other jobs.
 
 Other targets:
 

@@ -7,46 +7,21 @@
 # pin. Nets that the router kept on M6 and M7 keep their guides. Guides one
 # track wide on every upper net made the router jog more (89 um below M6
 # against 19 um with these).
-#
-# Each guide covers whole global-routing cells. A guide that overlaps the
-# next row of cells by a few nanometres lets the detailed router put the net
-# on either row, and it then changed rows at every worker boundary (3.99 um)
-# with a jog on M5 or M7 (run route-06).
 
 set guide_block [ord::get_db_block]
 set guide_tech [ord::get_db_tech]
+set guide_half [expr {round(0.3 * [$guide_block getDbUnitsPerMicron])}]
 set guide_reach [expr {2 * [$guide_block getDbUnitsPerMicron]}]
 
 proc pin_point {shape} {
   return [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
 }
 
-set guide_grid [$guide_block getGCellGrid]
-set guide_xs [$guide_grid getGridX]
-set guide_ys [$guide_grid getGridY]
-
-# Grid lines that enclose low to high
-proc gcell_span {lines low high} {
-  set from [lindex $lines 0]
-  set to [lindex $lines end]
-  foreach line $lines {
-    if {$line <= $low} {
-      set from $line
-    }
-  }
-  foreach line [lreverse $lines] {
-    if {$line > $high} {
-      set to $line
-    }
-  }
-  return [list $from $to]
-}
-
 proc add_guide {net level x0 y0 x1 y1} {
   set layer [$::guide_tech findRoutingLayer $level]
-  lassign [gcell_span $::guide_xs [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]] gx0 gx1
-  lassign [gcell_span $::guide_ys [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]] gy0 gy1
-  odb::dbGuide_create $net $layer $layer [odb::Rect x $gx0 $gy0 $gx1 $gy1] 0
+  set h $::guide_half
+  odb::dbGuide_create $net $layer $layer \
+    [odb::Rect x [expr {min($x0, $x1) - $h}] [expr {min($y0, $y1) - $h}] [expr {max($x0, $x1) + $h}] [expr {max($y0, $y1) + $h}]] 0
 }
 
 # Upper nets: driven by a branch, level, root or trunk buffer of the tree, or

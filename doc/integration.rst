@@ -31,11 +31,11 @@ with the release figures. Inside the block the register tree is balanced to
 the core tree at its port. The specification's insertion targets are 350 ps on
 ``clk`` and 420 ps on ``clk_reg``, and the README states whether they are met.
 The chip balances its own tree to the block's mean clock arrival, which the
-Liberty views carry. On the release 1.0 layout (run eco-14) the port
-registers arrive on average 251.9 ps after the ``clk`` pin and 264.2 ps after
-the ``clk_reg`` pin at SS, as sign-off counts them (200.6 ps and 196.2 ps at
-TT, 173.6 ps and 159.5 ps at FF). The
-``clk`` tree has 72.3 ps of skew and 305.0 ps of insertion at SS, and the
+Liberty views carry. On the release 1.1 layout (run eco-18) the port
+registers arrive on average 251.7 ps after the ``clk`` pin and 264.2 ps after
+the ``clk_reg`` pin at SS, as sign-off counts them (200.5 ps and 196.2 ps at
+TT, 173.4 ps and 159.5 ps at FF). The
+``clk`` tree has 72.3 ps of skew and 304.9 ps of insertion at SS, and the
 ``clk_reg`` tree 287.6 ps of insertion.
 
 In scan shift both clocks come from the tester at 100 MHz with ``scan_en`` high.
@@ -108,8 +108,8 @@ are timed only in shift mode.
 At the top level the view is timed with propagated clocks, since it holds the
 block's clock tree as clock tree paths. An input then gets the budget plus the
 reference register's clock arrival as its external delay, and an output the
-budget minus that arrival. On release 1.0 every ``clk`` budget counts from
-an arrival of 259.2 ps and every ``clk_reg`` budget from 272.1 ps at SS,
+budget minus that arrival. On release 1.1 every ``clk`` budget counts from
+an arrival of 259.1 ps and every ``clk_reg`` budget from 272.1 ps at SS,
 without derates. Timed so at SS, the view gives the block's own port slacks within
 4.2 ps on the functional ports and 11.9 ps on the scan ports, whose 100 um port
 nets the view can only hold as a pin load (``make acceptance-timing``).

@@ -8,9 +8,9 @@ order, both for the normal flush and for the power-loss dump. It is one flat
 block, `wcu`, on ASAP7 at 800 MHz with eight 256x128 bank SRAMs and two
 2048x39 ring SRAMs.
 
-![wcu at the 52% outline: eight bank SRAMs in two rows, the two ring SRAMs on the east side and the keep-out at the north-east corner, release 1.0 database (eco-14)](runs/floorplan.png)
+![wcu at the 52% outline: eight bank SRAMs in two rows, the two ring SRAMs on the east side and the keep-out at the north-east corner, release 1.1 database (eco-18)](runs/floorplan.png)
 
-The routed layout and the clock nets of the same database are in
+The routed layout and the clock nets of the release 1.1 database (eco-18) are in
 [runs/layout.png](runs/layout.png) and [runs/clock.png](runs/clock.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
@@ -21,30 +21,28 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-Release 1.0 is commit e716825. The block is **not signed off**: sign-off's
-electrical check stays open on two pins of the `scan_en` tree, and the
-project's layout report misses on 19 um of upper clock wire below M6. Both
-stand in [signoff/pending](signoff/pending) with their figures and causes.
+Release 1.1 is commit 4e7dc63. Sign-off passes on its database
+(`SIGNOFF PASS wcu: 29 passed`), but the block is **not signed off**: the
+project's layout report misses on 19 um of upper clock wire below M6, which
+stands in [signoff/pending](signoff/pending) with its figure, its cause and
+the four attempts made on it.
 
-The release run (`make signoff` from a clean clone, record
-[runs/release-1.0.rst](runs/release-1.0.rst)) rebuilt the block from synthesis
-to GDS in 2 h 26 min and judged it. Sign-off passes 27 checks, among them
-equivalence, gate-level simulation, crossings, mutants, slack in both modes at
-every corner (setup +44.8 ps, hold +4.0 ps), clocks (clock-pin slew 50.8 ps at
-TT, port-register skew 33.7 ps), DRC, LVS, the grid and IR drop (1.31%) and
-the lock. Its electrical check is open on `scan_en_tree_2_2/A` (0.338 ns
-against 0.32 ns at SS) and `scan_en_tree_2_5/A` (0.320 ns), the far loads of a
-long `scan_en` tree net that the ECO's repair leaves as it is. Its record item
-failed because runs/signoff.csv held signoff-06's figures, and a `--record`
-run on the release database renewed them. The project's checks pass apart from
-the layout report. `make signoff` took 3 h 35 min, and
-`signoff run --release` on the same database failed on the open electrical
-row alone (28 passed).
+The release run (`make signoff` from a clean clone of 76296eb, record
+[runs/release-1.1.rst](runs/release-1.1.rst)) rebuilt the block from
+synthesis to GDS in 1 h 47 min and judged it in 2 h 41 min in all. Sign-off
+passes every check, among them equivalence, gate-level simulation, crossings,
+mutants, slack in both modes at every corner (setup +50.0 ps, hold +4.0 ps),
+slew and capacitance (worst slew 0.282 ns against 0.32 ns), clocks (clock-pin
+slew 50.8 ps at TT, port-register skew 33.7 ps), DRC, LVS, the grid and IR
+drop (1.31%), the record and the lock. Inside `make signoff` it failed only
+because the pending list of 76296eb still held the `scan_en` slew row, which
+nothing failed under. Commit 4e7dc63 removes that row and changes no flow
+input, and sign-off on the same database then passed, as did `--record` and
+`--release`. Every project check passes apart from the layout report.
 
-After the release, the ECO splits such a tree net at its far loads. On the
-release database that round (eco-15) left no slew violation, and sign-off's
-electrical check then passed all 13 items. It is not in a clean-checkout run
-yet, so the row stays open.
+Release 1.0 (commit e716825, [runs/release-1.0.rst](runs/release-1.0.rst))
+had the same route and missed on the `scan_en` slew. The ECO now splits a tree
+net that repair leaves over the slew limit, which closed it.
 
 ## RTL freeze and outline
 
@@ -62,58 +60,57 @@ from the die and a few named channel widths (specification, Floorplan).
 
 ## Targets and measured results
 
-Figures come from the release run of commit e716825 (runs route-05 to
-signoff-08, database eco-14), with the project's checks on the same database.
+Figures come from the release 1.1 run of commit 76296eb (runs route-07 to
+signoff-09b, database eco-18; sign-off figures from signoff-09b at commit
+4e7dc63), with the project's checks on the same database.
 Slack is at SS for setup and the worst corner for hold, with extracted
 parasitics and 5% derates. The SRAM Liberty views are typical only, so every
 figure that depends on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | setup slack +44.8 ps (both modes, every corner) | signoff-08 |
-| Register clock `clk_reg` | 2.5 ns, divided from `clk` | included in the figure above | signoff-08 |
-| Hold | 8 ps uncertainty, checked at FF | hold slack +4.0 ps at FF | signoff-08 |
-| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF | signoff-08 |
-| Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | met; port-register skew 33.7 ps against 62.5 ps | signoff-08 |
-| Clock tree | skew 80 ps, insertion 350 ps (420 ps on `clk_reg`) | `clk` skew 72.3 ps at SS, 60.9 ps at TT, 55.3 ps at FF; insertion 305.0 ps; `clk_reg` 287.6 ps, 12.9 ps from the `clk` mean | eco-14, `make clock-tree` |
-| Clock-pin slew | sign-off's 60 ps at TT | 50.8 ps | signoff-08 |
-| Vt mix | SLVT at most 28% of cells | 6.7% (4,326 of 64,319 logic cells) | eco-14, `make vt-mix` |
-| Outline | rectangle, width up to 1.4 x height, fixed at RTL freeze | 217.62 x 235.44 um, 51,236 um2, width 0.92 x height (locked goal 50,990 to 51,480 um2) | signoff-08, `make check-floorplan-final` |
-| Utilization | 52% | 52.00% (synthesized cells 8,517 um2, macros 18,010 um2, core 51,017 um2) | eco-14, `make check-floorplan-final` |
-| Size | about 50,000 instances and ten macros | 55,566 synthesized cells, 64,319 placed cells, 12,960 registers | signoff-08 |
-| Pins | host and commit west, flush east, AXI4-Lite and power fail south | 445 pins, 0 off their side | eco-14, `make check-floorplan-final` |
-| Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | eco-14, `make layout-report` |
-| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M9 | signoff-08 |
-| Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 45,867 M6 and 0 of 19,642 M7 shapes on them | eco-14, `make layout-report` |
-| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 18.96 um below M6 outside pin access on 36 nets, M5 jogs and via landings (miss; 1,802 um on the stock tree) | eco-14, `make layout-report` |
-| Padding | one site beside scan flops and cells of four or more inputs | 0 cells closer than one site | eco-14, `make check-floorplan-final` |
-| Static IR drop | 2% per rail | 1.31% on the worst rail | signoff-08 |
-| Power | workload at 800 MHz | 104.1 mW (SRAMs at the specification's 6 and 4 mW) | signoff-08 |
-| DRC, routing | no violation | 0 judged DRC markers, 0 router violations | signoff-08 |
-| Slew | Liberty's 0.32 ns | 2 pins over (0.338 and 0.320 ns at SS, 0.341 ns at FF) on the `scan_en` tree; miss. 0 after the post-release tree split (eco-15) | signoff-08, eco-15 |
+| Core clock `clk` | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | setup slack +50.0 ps (both modes, every corner) | signoff-09b |
+| Register clock `clk_reg` | 2.5 ns, divided from `clk` | included in the figure above | signoff-09b |
+| Hold | 8 ps uncertainty, checked at FF | hold slack +4.0 ps at FF | signoff-09b |
+| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF | signoff-09b |
+| Port budgets | host and commit 500 ps, flush 680 ps, AXI4-Lite 1.25 ns | met; port-register skew 33.7 ps against 62.5 ps | signoff-09b |
+| Clock tree | skew 80 ps, insertion 350 ps (420 ps on `clk_reg`) | `clk` skew 72.3 ps at SS, 60.9 ps at TT, 55.3 ps at FF; insertion 304.9 ps; `clk_reg` 287.6 ps, 13.1 ps from the `clk` mean | eco-18, `make clock-tree` |
+| Clock-pin slew | sign-off's 60 ps at TT | 50.8 ps | signoff-09b |
+| Vt mix | SLVT at most 28% of cells | 6.7% (4,330 of 64,323 logic cells) | eco-18, `make vt-mix` |
+| Outline | rectangle, width up to 1.4 x height, fixed at RTL freeze | 217.62 x 235.44 um, 51,236 um2, width 0.92 x height (locked goal 50,990 to 51,480 um2) | signoff-09b, `make check-floorplan-final` |
+| Utilization | 52% | 52.00% (synthesized cells 8,517 um2, macros 18,010 um2, core 51,017 um2) | eco-18, `make check-floorplan-final` |
+| Size | about 50,000 instances and ten macros | 55,566 synthesized cells, 64,323 placed cells, 12,960 registers | signoff-09b |
+| Pins | host and commit west, flush east, AXI4-Lite and power fail south | 445 pins, 0 off their side | eco-18, `make check-floorplan-final` |
+| Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | eco-18, `make layout-report` |
+| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M9 | signoff-09b |
+| Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 45,882 M6 and 0 of 19,642 M7 shapes on them | eco-18, `make layout-report` |
+| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 18.96 um below M6 outside pin access on 36 nets, M5 jogs and via landings (miss; 1,802 um on the stock tree) | eco-18, `make layout-report` |
+| Padding | one site beside scan flops and cells of four or more inputs | 0 cells closer than one site | eco-18, `make check-floorplan-final` |
+| Static IR drop | 2% per rail | 1.31% on the worst rail | signoff-09b |
+| Power | workload at 800 MHz | 104.05 mW (SRAMs at the specification's 6 and 4 mW) | signoff-09b |
+| DRC, routing | no violation | 0 judged DRC markers, 0 router violations | signoff-09b |
+| Slew | Liberty's 0.32 ns | 0 pins over; worst 0.282 ns at SS, 0.299 ns at FF; capacitance 18.98 fF against 23.04 fF | signoff-09b |
 | Read latency | at most 8 cycles without contention | 7 cycles by the pipeline; the bench holds every quiet-section read to 8 | bench test=order |
-| Throughput, 8 banks | at least 3.0 bank requests per cycle | 3.136 | signoff-08 bench |
+| Throughput, 8 banks | at least 3.0 bank requests per cycle | 3.136 | signoff-09b bench |
 | Throughput, 4 banks | at least 1.5 | 2.148 | `make bench4` |
-| Scan | full scan, 20 chains of at most 800 flops | 20 chains, longest 678 flops; every chain shifts its pattern | eco-14, `make scan-shift-final` |
-| Coverage, mutants | coverage at RTL freeze in CI | 100% of lines and branches; mutants 100%, control 95% | signoff-08 |
-| Abstract acceptance | top-level owner accepts the abstract | routing over 31 reserved tracks and into the keep-out with 0 violations; the Liberty view at a top level gives the block's port slacks within 4.2 ps (11.9 ps on the scan ports); both bad abstracts and the swapped view fail | eco-14 views, `make acceptance`, `acceptance-timing` |
+| Scan | full scan, 20 chains of at most 800 flops | 20 chains, longest 678 flops; every chain shifts its pattern | eco-18, `make scan-shift-final` |
+| Coverage, mutants | coverage at RTL freeze in CI | 100% of lines and branches; mutants 100%, control 95% | signoff-09b |
+| Abstract acceptance | top-level owner accepts the abstract | routing over 31 reserved tracks and into the keep-out with 0 violations; the Liberty view at a top level gives the block's port slacks within 4.2 ps (11.9 ps on the scan ports); both bad abstracts and the swapped view fail | eco-18 views, `make acceptance`, `acceptance-timing` |
 
 ## Open items
 
 Every open item stands in [signoff/pending](signoff/pending):
 
-- Slew on the `scan_en` tree (sign-off's electrical check): one BUFx12f of the
-  tree drives eight level-2 buffers spread over 60 x 90 um, and the routed net
-  reaches 0.338 ns at its far end at SS. The tree was sized at placement, the
-  ECO's third round opens such nets to repair, and repair left this one as it
-  was. The post-release split of the net at its far loads (eco-15) passed
-  sign-off's electrical check on the release database and waits for the next
-  clean-checkout run.
 - Clock wire below M6 above the leaves: 18.96 um on 36 nets, from M5 jogs and
   via landings of the detailed router on the upper nets. Layer ranges for
-  clock nets, own M6 and M7 guides for the nets left low, and one-track guides
-  on all upper nets were tried; the second gave this figure (from 1,802 um on
-  the stock tree).
+  clock nets, own M6 and M7 guides for the nets left low, one-track guides on
+  all upper nets, and guides on whole global-routing cells were tried; the
+  second gave this figure (from 1,802 um on the stock tree). The last
+  attempt ([runs/route-06.rst](runs/route-06.rst)) showed that the upper
+  nets, routed alone, change tracks at every detailed-routing worker
+  boundary. Aligning their guides to the routing grid cut that from 17.4 to
+  12.8 um in a clock-only route, but gave 23.7 um in the full route, so it
+  was reverted.
 
 Weaknesses seen so far:
 
@@ -129,6 +126,13 @@ Weaknesses seen so far:
 - The `clk` skew of 72.3 ps at SS leaves 7.7 ps to the target. A trim of the
   early leaves on the routed database was tried and dropped, because it needed
   822 hold buffers against 96 (runs/route-04.rst).
+- Hold slack is +4.0 ps at FF. Flat timing of a block inside a top level has
+  read hold 4 to 6 ps worse than the block alone on ASAP7, so the chip should
+  time this block flat or keep that margin at its boundary.
+- The `scan_en` tree meets the slew limit only after the ECO splits one of its
+  nets (`scan_en_tree_3_1_net`, one BUFx12f driving eight buffers over about
+  60 x 90 um). The tree script sizes it for 0.32 ns at placement and does not
+  foresee the routed load.
 - The ECO's repair estimates the nets it touches even after the extraction is
   read again, so a round can judge paths met that the routed result misses;
   the later rounds mend that, and each ends with its own extraction.

@@ -167,7 +167,7 @@ It runs the four-state reset simulation and its two failing cases, synthesis and
 flow through placement and a first global route, the floorplan check and its
 failing case, sign-off's early checks on the placed database, and
 `signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants`. A clean
-checkout took 21 minutes on 15 cores at commit aa0e57a, beside other jobs.
+checkout took 16 minutes on 15 cores at commit c9e5419.
 
 Other targets:
 

@@ -839,6 +839,26 @@ below M6 on such nets as a fault. The port registers of one interface lie up to
 200 um apart, so the project's clock-tree check holds them to 5% of the period
 around their mean (DR-21).
 
+The upper nets are routed before any other net, after global routing, in a
+stage of their own. The detailed router routes them alone while M1 to M5 are
+blocked everywhere except in a window 0.6 um around each of their pins, so
+between the windows it has only M6 and M7 and changes track with an M7 jog. A
+net that still drops below M6 in a window that is not its own is routed again
+with only its own windows open. The router keeps off the reserved tracks, the
+keep-out and the grid's landings, which are all blockages or special wires by
+then. The wires are then written as FIXED, and the signal route and every ECO
+round check that each of them is unchanged. The tree's cells on these nets are
+fixed in place at the same time.
+
+The upper nets use the default wire of M6 and M7 (0.032 um on a 0.064 um
+pitch). A wider trunk wire would need the spacing of two tracks, and with one
+track in four reserved, a run of two adjacent free tracks exists only between
+each pair of reserved tracks, which the grid's landings already use inside
+the M8 straps. The upper nets are driven by the clock ports and by BUFx12
+and BUFx16f buffers, and the longest (a top-level net with five loads) has about 330 um of wire in the clock-only
+route of run route-08. The clock-pin slew and skew checks judge the result on
+the extracted layout.
+
 
 Sizes and margins
 =================

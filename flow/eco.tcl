@@ -13,6 +13,7 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(ROUTE_ODB)
 source [file join [file dirname [info script]] net_names.tcl]
+source [file join [file dirname [info script]] clock_wires.tcl]
 
 # Extracted parasitics
 # Extraction drops the router's patch wires from the database in memory, so
@@ -33,6 +34,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
+
+# The upper clock nets keep the FIXED wires of the clock-only route, and no
+# step below takes them out.
+set upper [upper_clock_nets $block]
+set drawn [lmap net $upper {wire_summary $net}]
+set fixed_nets [dict create]
+foreach net $upper {
+  dict set fixed_nets $net 1
+}
 
 foreach inst [$block getInsts] {
   if {[odb::dbIntProperty_find $inst padding] ne "NULL"} {
@@ -235,7 +245,7 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $fixed_nets $net]} {
         dict set touched [$net getName] $net
       }
     }
@@ -273,7 +283,7 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
       set cleared 0
       foreach net [$block getNets] {
         set wire [$net getWire]
-        if {![$net isSpecial] && $wire ne "NULL"} {
+        if {![$net isSpecial] && $wire ne "NULL" && ![dict exists $fixed_nets $net]} {
           odb::dbWire_destroy $wire
           incr cleared
         }
@@ -292,7 +302,8 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
       lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
       set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL" &&
+          ![dict exists $fixed_nets [$iterm getNet]]} {
         odb::dbWire_destroy [[$iterm getNet] getWire]
       }
       puts "pin without access point: $pin"
@@ -300,7 +311,7 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
     set cleared 0
     foreach net [$block getNets] {
       set wire [$net getWire]
-      if {[$net isSpecial] || $wire eq "NULL"} {
+      if {[$net isSpecial] || $wire eq "NULL" || [dict exists $fixed_nets $net]} {
         continue
       }
       set near 0
@@ -327,6 +338,8 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
 } else {
   puts "no violations, so the routing is left as it is"
 }
+
+keep_fixed_wires $upper $drawn "the ECO"
 
 # Fill
 # The SLVT cells need the SLVT fillers.

@@ -8,11 +8,12 @@ NUM_CORES    ?= 7
 
 # Each stage reruns only when the content of its inputs changes. A stage's
 # hash file is rewritten only when the hash differs, so make sees a new date
-# exactly then.
+# exactly then. The new hash goes to a file of the shell's own, because the
+# project checks run side by side and each make looks at the same hashes.
 define content_hash
 @mkdir -p $(dir $(1))
-@{ printf '%s\n' $(foreach setting,$(3),'$(setting)=$($(setting))'); sha256sum $(2); } | sha256sum > $(1).new
-@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+@new=$(1).new.$$$$; { printf '%s\n' $(foreach setting,$(3),'$(setting)=$($(setting))'); sha256sum $(2); } | sha256sum > $$new; \
+  if cmp -s $$new $(1); then rm -f $$new; else mv -f $$new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
 .PHONY: FORCE

@@ -1,6 +1,6 @@
 # Clock tree and routing stages, after flow/flow.mk
 
-.PHONY: cts groute route eco
+.PHONY: cts groute clock-route route eco
 
 # The tree, its repair and the router give results that depend on the thread
 # count, so each stage runs at a fixed one.
@@ -9,6 +9,7 @@ ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads 8 -exit
 
 cts: $(BUILD_DIR)/cts.odb
 groute: $(BUILD_DIR)/groute.odb
+clock-route: $(BUILD_DIR)/clock_route.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/final.odb
 
@@ -30,12 +31,36 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.sha
 	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports \
 	  $(ROUTE_RUN) flow/groute.tcl 2>&1 | tee $(BUILD_DIR)/groute.log; test $${PIPESTATUS[0]} -eq 0
 
+# Clock-only route of the upper clock nets
+$(BUILD_DIR)/clock_route.sha: $(BUILD_DIR)/groute.odb FORCE
+	$(call content_hash,$@,$< flow/clock_route.tcl flow/clock_wires.tcl flow/clock_guides.tcl,$(LIBRARY_SETTINGS))
+
+# Each pass is a session of its own, because a second detailed route in one
+# session works on the router's own copy of the design from the first, wires
+# removed since included. A pass routes the upper nets that have no wire yet.
+CLOCK_ROUTE_PASSES := 1 2 3 4
+
+$(BUILD_DIR)/clock_route.odb: $(BUILD_DIR)/clock_route.sha
+	@rm -f $(BUILD_DIR)/clock_route.log $(BUILD_DIR)/clock_route_pass*.odb
+	input=$(BUILD_DIR)/groute.odb; \
+	for pass in $(CLOCK_ROUTE_PASSES); do \
+	  output=$(BUILD_DIR)/clock_route_pass$$pass.odb; \
+	  CLOCK_ROUTE_INPUT=$$input CLOCK_ROUTE_OUTPUT=$$output CLOCK_ROUTE_PASS=$$pass REPORT_DIR=$(BUILD_DIR)/reports \
+	    $(ROUTE_RUN) flow/clock_route.tcl 2>&1 | tee -a $(BUILD_DIR)/clock_route.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	  if grep -q "^clock route $$pass: every upper net drawn" $(BUILD_DIR)/clock_route.log; then \
+	    mv $$output $@; rm -f $(BUILD_DIR)/clock_route_pass*.odb; exit 0; \
+	  fi; \
+	  input=$$output; \
+	done; \
+	echo "upper clock nets still below M6 outside their windows after $(words $(CLOCK_ROUTE_PASSES)) passes"; exit 1
+
 # Detailed route
-$(BUILD_DIR)/route.sha: $(BUILD_DIR)/groute.odb FORCE
-	$(call content_hash,$@,$< flow/route.tcl flow/clock_guides.tcl,$(LIBRARY_SETTINGS))
+$(BUILD_DIR)/route.sha: $(BUILD_DIR)/clock_route.odb FORCE
+	$(call content_hash,$@,$< flow/route.tcl flow/clock_wires.tcl,$(LIBRARY_SETTINGS))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha
-	GROUTE_ODB=$(BUILD_DIR)/groute.odb ROUTE_ODB=$@ REPORT_DIR=$(BUILD_DIR)/reports \
+	CLOCK_ROUTE_ODB=$(BUILD_DIR)/clock_route.odb ROUTE_ODB=$@ REPORT_DIR=$(BUILD_DIR)/reports \
 	  $(ROUTE_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Timing ECO
@@ -46,7 +71,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha
 # two of them over the slew limit at sign-off).
 define eco_round
 $(BUILD_DIR)/eco$(1).sha: $(2) FORCE
-	$$(call content_hash,$$@,$$< flow/extract.tcl flow/eco.tcl flow/net_names.tcl constraints/wcu_func.sdc,$$(LIBRARY_SETTINGS) $$(PLACE_SETTINGS))
+	$$(call content_hash,$$@,$$< flow/extract.tcl flow/eco.tcl flow/net_names.tcl flow/clock_wires.tcl constraints/wcu_func.sdc,$$(LIBRARY_SETTINGS) $$(PLACE_SETTINGS))
 
 $(3): $(BUILD_DIR)/eco$(1).sha
 	ROUTE_ODB=$(2) ROUTE_SPEF=$(basename $(2)).spef \

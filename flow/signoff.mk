@@ -1,6 +1,6 @@
 # Sign-off of the final layout: the signoff run and the project's own checks
 
-.PHONY: signoff clock-tree clock-tree-bad vt-mix vt-mix-bad \
+.PHONY: signoff clock-tree clock-tree-bad clock-tree-preroute clock-wires clock-wires-bad vt-mix vt-mix-bad \
   check-floorplan-final check-floorplan-final-bad scan-shift-final scan-shift-final-bad
 
 SIGNOFF     ?= signoff
@@ -55,6 +55,18 @@ clock-tree: $(FINAL_ODB)
 	done; \
 	exit $$status
 
+# The same check on the clock-only route, where only the upper clock nets
+# have wires and the rest of the tree is estimated from placement
+clock-tree-preroute: $(BUILD_DIR)/clock_route.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner FINAL_ODB=$< FUNC_SDC=constraints/wcu_func.sdc $(OPENROAD_RUN) scripts/clock_tree_check.tcl 2>&1 \
+	    | tee $(BUILD_DIR)/reports/clock_tree_preroute_$$corner.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
 # A port register of rd0_ clocked late through delay cells must fail the
 # check, on that interface and register. One corner is enough to show it.
 clock-tree-bad: $(FINAL_ODB)
@@ -70,6 +82,25 @@ clock-tree-bad: $(FINAL_ODB)
 	grep "^FAIL  rd0_ spread" $$log | grep -F -- "$$register" || { \
 	  grep "^FAIL" $$log; echo "clock-tree failed, but not on the late register $$register"; exit 1; }
 	@echo "clock-tree failed on the late rd0_ port register, as it must"
+
+# Upper clock wires of the final database against the clock-only route
+CLOCK_WIRES_RUN = FINAL_ODB=$(FINAL_ODB) CLOCK_ROUTE_RECORD=$(BUILD_DIR)/reports/clock_route_wires.rpt \
+  $(OPENROAD_RUN) scripts/clock_wires_check.tcl
+
+clock-wires: $(FINAL_ODB) $(BUILD_DIR)/clock_route.odb
+	$(CLOCK_WIRES_RUN)
+
+# An upper net that lost its wire must fail the check, on that net.
+clock-wires-bad: $(FINAL_ODB) $(BUILD_DIR)/clock_route.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	@log=$(BUILD_DIR)/reports/clock_wires_bad.log; \
+	if CHECK_CASE=tests/cases/clock_wire_moved.tcl $(CLOCK_WIRES_RUN) > $$log 2>&1; then \
+	  echo "clock-wires passed a net without its wire"; exit 1; \
+	fi; \
+	net=$$(sed -n 's/^clock_wire_moved: wire of \(.*\) removed$$/\1/p' $$log); \
+	[ -n "$$net" ] || { tail -n 20 $$log; echo "the moved wire case did not run"; exit 1; }; \
+	grep "^FAIL  wires as drawn" $$log | grep -F -- "$$net" || { grep "^FAIL" $$log; echo "clock-wires failed, but not on $$net"; exit 1; }
+	@echo "clock-wires failed on the net without its wire, as it must"
 
 # Threshold-voltage mix
 VT_CHECK_RUN = FINAL_ODB=$(FINAL_ODB) $(OPENROAD_RUN) scripts/vt_mix_check.tcl
@@ -87,26 +118,43 @@ vt-mix-bad: $(FINAL_ODB)
 
 # Sign-off
 # signoff exits 0 for SIGNOFF OPEN, where every failure is on the pending
-# list. Each own check runs in a make of its own, so that one failure does not
-# stop the others. OWN_MAKEFILES passes -f files to those makes where the
-# Makefile does not include this fragment.
+# list. The project checks run beside it in five groups, each group's checks
+# one after another in a make of its own, so that one failure does not stop
+# the others. Each OpenROAD run of a group has a fixed thread count
+# (group:threads:checks). Checks that share a work folder are in one group.
+# OWN_MAKEFILES passes -f files to those makes where the Makefile does not
+# include this fragment.
 OWN_MAKEFILES ?=
-OWN_CHECKS := check-floorplan-final check-floorplan-final-bad scan-shift-final scan-shift-final-bad \
-  reset-x reset-x-bad reset-x-sram-bad clock-tree clock-tree-bad vt-mix vt-mix-bad layout-report layout-report-bad \
-  acceptance acceptance-bad acceptance-timing acceptance-timing-bad
+OWN_GROUPS := \
+  layout:2:check-floorplan-final,check-floorplan-final-bad,vt-mix,vt-mix-bad,layout-report,layout-report-bad,clock-wires,clock-wires-bad,reset-x,reset-x-bad,reset-x-sram-bad \
+  scan:1:scan-shift-final,scan-shift-final-bad \
+  clock:2:clock-tree,clock-tree-bad,clock-tree-preroute \
+  acceptance:2:acceptance,acceptance-timing,acceptance-timing-bad \
+  acceptance_bad:4:acceptance-bad
+COMMA := ,
+OWN_CHECKS := $(subst $(COMMA), ,$(foreach group,$(OWN_GROUPS),$(word 3,$(subst :, ,$(group)))))
 
 signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
 	@mkdir -p $(OWN_LOG_DIR)
 	@[ "$(abspath $(BUILD_DIR))" = "$(abspath build/wcu)" ] || echo "note: signoff/wcu.toml reads build/wcu, not $(BUILD_DIR)"
 	@rm -f $(OWN_LOG_DIR)/*.log $(OWN_LOG_DIR)/results.txt $(OWN_LOG_DIR)/signoff_run.status
-	$(SIGNOFF) run signoff/wcu.toml --out $(SIGNOFF_OUT)/wcu 2>&1 | tee $(OWN_LOG_DIR)/signoff_run.log; \
-	  echo $${PIPESTATUS[0]} > $(OWN_LOG_DIR)/signoff_run.status
-	@mkdir -p $(OWN_LOG_DIR); \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $(OWN_MAKEFILES) $$check > $(OWN_LOG_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$check $$verdict" >> $(OWN_LOG_DIR)/results.txt; \
-	  echo "$$check: $$verdict, log in $(OWN_LOG_DIR)/$$check.log"; \
-	done
+	@started=$$(date +%s); \
+	( $(SIGNOFF) run signoff/wcu.toml --out $(SIGNOFF_OUT)/wcu > $(OWN_LOG_DIR)/signoff_run.log 2>&1; \
+	  echo $$? > $(OWN_LOG_DIR)/signoff_run.status; \
+	  echo "signoff run: exit $$(cat $(OWN_LOG_DIR)/signoff_run.status), $$(( $$(date +%s) - started )) s" ) & \
+	for group in $(OWN_GROUPS); do \
+	  threads=$$(echo $$group | cut -d: -f2); checks=$$(echo $$group | cut -d: -f3 | tr , ' '); \
+	  ( for check in $$checks; do \
+	      begun=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $(OWN_MAKEFILES) NUM_CORES=$$threads $$check > $(OWN_LOG_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	      seconds=$$(( $$(date +%s) - begun )); \
+	      echo "$$check $$verdict $$seconds" >> $(OWN_LOG_DIR)/results.txt; \
+	      echo "$$check: $$verdict in $$seconds s ($$threads threads), log in $(OWN_LOG_DIR)/$$check.log"; \
+	    done ) & \
+	done; \
+	wait; \
+	echo "signoff run and project checks: $$(( $$(date +%s) - started )) s on $$(nproc) cores"; \
+	cat $(OWN_LOG_DIR)/signoff_run.log
 	@status=0; \
 	echo; printf '%-28s %s\n' check result; \
 	run_status=$$(cat $(OWN_LOG_DIR)/signoff_run.status 2>/dev/null || echo none); \

@@ -62,6 +62,14 @@ foreach net [$block getNets] {
     incr wired_nets
   }
 }
+if {$wired_nets > 0 && $wired_nets < $signal_nets} {
+  # A database from the clock-only route has the upper clock nets routed and
+  # nothing else. Every net is estimated from placement first, as in the
+  # clock tree stage, and the routed nets then take their extracted values.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 if {$wired_nets > 0} {
   # The tech LEF has no cut resistance, and without one every via of the
   # tree's stacks counts as a short.
@@ -73,11 +81,14 @@ if {$wired_nets > 0} {
   # Extraction alone does not annotate the timer: the result goes through a
   # SPEF. Without it the tree was timed on pin loads only, which read about
   # 100 ps under sign-off's arrivals.
-  set spef [file join [file dirname $::env(FINAL_ODB)] clock_tree_check_$corner.spef]
+  set spef [file rootname $::env(FINAL_ODB)]_clock_tree_check_$corner.spef
   write_spef $spef
   read_spef $spef
   file delete $spef
   puts "parasitics: extracted with rcx_patterns.rules and read back as SPEF, $wired_nets of $signal_nets signal nets routed"
+  if {$wired_nets < $signal_nets} {
+    puts "parasitics: the [expr {$signal_nets - $wired_nets}] unrouted nets keep their placement estimate (clock nets on M5)"
+  }
 } else {
   # Clock nets are estimated on M5, as in the clock tree stage.
   source $::env(PLATFORM_DIR)/setRC.tcl

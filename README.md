@@ -173,12 +173,14 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` | One flow stage each, rebuilt only when its inputs' content changes; `eco` writes `final.odb` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `clock-route`, `route`, `eco` | One flow stage each, rebuilt only when its inputs' content changes; `clock-route` routes the upper clock nets alone and fixes them, `eco` writes `final.odb` |
 | `make gds`, `make views` | The GDS and the hand-off views (netlists, abstract, SDC, SPEF, Liberty), see the integration notes |
 | `make signoff` | Everything from the checkout to GDS, then `signoff run signoff/wcu.toml` and every project check below, with a summary table |
 | `make check-floorplan`, `check-floorplan-final` | Holds the placed or the final design to the floorplan and scan targets |
 | `make layout-report` | Clock wirelength by layer and block shapes on reserved tracks and in the keep-out, from the final database |
 | `make clock-tree` | Skew, insertion delay and port-register spread of each clock at the slow, fast and typical corners |
+| `make clock-tree-preroute` | The same on the clock-only route, with the rest of the tree estimated from placement |
+| `make clock-wires` | Holds every upper clock wire of the final database to the clock-only route's record, and FIXED |
 | `make vt-mix` | SLVT share of the logic cells |
 | `make scan-shift`, `scan-shift-final` | Shift simulation through every chain of the placed or the final netlist |
 | `make reset-x` | The four-state reset simulation in Icarus, with the SRAMs held idle during the core reset |
@@ -193,7 +195,9 @@ Other targets:
 Each project check has a `-bad` twin that feeds it a broken input and passes
 only if the check fails on the broken item. The clock-tree, routing and ECO
 stages run at pinned thread counts (4, 8 and 8), because their results depend
-on them.
+on them. In `make signoff` the project checks run in five groups beside
+`signoff run`, each OpenROAD run of a group at a fixed thread count of one to
+four.
 
 `BUILD_DIR` (default `build/wcu`) moves the flow's outputs.
 

@@ -224,6 +224,13 @@ database, KLayout for the GDS, OpenSTA for the netlist, SPEF, SDC and Liberty),
 and ``make views`` fails on a view that does not load. ``make layout-report``
 writes the layout report to ``build/wcu/reports/layout_report.rpt``.
 
+Sign-off proves ``wcu.v`` equal to the synthesized netlist at every output,
+register and macro input, with ``scan_en`` at 0. The synthesized netlist is
+compared with the RTL in the same way, but 82 of those 40,275 compare points
+(the next states of 82 registers in the correction paths, such as
+``g_path[0].u_correct.corrected_event[0]``) are only simulated, in 64 random
+runs of 20,000 cycles without a difference, and not proved.
+
 The kit has no layout for the fakeram macros, so the ten SRAMs are empty cells
 in the GDS and must be treated as black boxes. The GDS is kept only if it holds
 every instance and every via cut of the database.

@@ -28,18 +28,23 @@ set pass $::env(CLOCK_ROUTE_PASS)
 puts "clock nets above the leaf level: [llength $upper], [llength $nets] without a wire"
 
 # Tree cells and guides
-# The cells on these nets are fixed, so that no later legalization or repair
-# moves a pin from under its stack. The upper nets that the global router
-# left partly below M6 get the guides of flow/clock_guides.tcl.
+# The cells on these nets are fixed, so that no later legalization moves a
+# pin from under its stack, and the buffers are kept from repair as well. The
+# clock gates stay open to repair, because the hold repair buffers their
+# enable nets (RSZ-3006 in run eco-19), and their cells cannot
+# change, since ICG cells are barred from sizing. The upper nets that the
+# global router left partly below M6 get the guides of flow/clock_guides.tcl.
 if {$pass == 1} {
   set fixed_cells 0
   foreach net $upper {
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$inst getPlacementStatus] ne "FIRM"} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
-        $inst setDoNotTouch 1
+        if {[clock_cell_role [$inst getMaster]] eq "buffer"} {
+          $inst setDoNotTouch 1
+        }
         incr fixed_cells
       }
     }

@@ -121,14 +121,23 @@ Weaknesses seen so far:
   reset, and the project's reset-x simulation checks the ten SRAM enables at
   every edge of the reset (`make reset-x-sram-bad` shows it failing on a bank
   read request that resets to 1). Sign-off's own mutant figure is unchanged.
+- Sign-off's comparison of the synthesized netlist with the RTL is not a full
+  proof: 82 of its 40,275 compare points, the next states of 82 registers in
+  the correction paths (`g_path[0].u_correct.corrected_event[0]`,
+  `corrected_event[1]`, `entry[0]` and 79 more), rest on 64 random runs of
+  20,000 cycles, which found no difference. The other 12,882 register next
+  states, every output, clock, reset and macro input are proved. The
+  comparison of the final netlist with the synthesized one proves every
+  point. Both compare with `scan_en` at 0.
 - The tree copies each clock gate once per leaf cluster (1,075 copies of 119
   gates, about 750 um2). Sign-off's equivalence check proves them.
 - The `clk` skew of 72.3 ps at SS leaves 7.7 ps to the target. A trim of the
   early leaves on the routed database was tried and dropped, because it needed
   822 hold buffers against 96 (runs/route-04.rst).
-- Hold slack is +4.0 ps at FF. Flat timing of a block inside a top level has
-  read hold 4 to 6 ps worse than the block alone on ASAP7, so the chip should
-  time this block flat or keep that margin at its boundary.
+- Hold slack is +4.0 ps at FF, on a scan hop between two flops whose clock
+  gate copies arrive 31 ps apart. No run of the project times the block's
+  netlist flat inside a top level, so how much of that margin survives at the
+  chip is not known.
 - The `scan_en` tree meets the slew limit only after the ECO splits one of its
   nets (`scan_en_tree_3_1_net`, one BUFx12f driving eight buffers over about
   60 x 90 um). The tree script sizes it for 0.32 ns at placement and does not

@@ -101,6 +101,7 @@ proc strays {net} {
         set previous {}
       }
       JUNCTION {
+        set level [[lindex $op 3] getRoutingLevel]
         set previous {}
       }
       POINT - POINT_EXT {

@@ -103,7 +103,8 @@ proc wire_ops {wire} {
         lappend ops [list PATH [$::clock_wire_decoder getLayer] [$::clock_wire_decoder getWireType]]
       }
       JUNCTION {
-        lappend ops [list JUNCTION [$::clock_wire_decoder getJunctionValue] [$::clock_wire_decoder getWireType]]
+        lappend ops [list JUNCTION [$::clock_wire_decoder getJunctionValue] [$::clock_wire_decoder getWireType] \
+          [$::clock_wire_decoder getLayer]]
       }
       POINT {
         lappend ops [list POINT [$::clock_wire_decoder getJunctionId] {*}[$::clock_wire_decoder getPoint]]
@@ -142,6 +143,7 @@ proc wire_summary {net} {
         set previous {}
       }
       JUNCTION {
+        set layer [[lindex $op 3] getName]
         set previous {}
       }
       POINT - POINT_EXT {

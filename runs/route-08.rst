@@ -104,6 +104,38 @@ The release run (route-09) gives the figures of the route-08c wires at every
 corner. The leaf nets are estimated there, so these are not sign-off figures;
 sign-off's clock-pin slew comes from the release run's final layout.
 
+Signal route and ECO on fixed wires (route-08d, eco-19)
+-------------------------------------------------------
+
+The route-08a database (its 17 faulty nets included, all fixed) went through
+the signal route and the ECO as trials, on 6 threads, to see whether the
+router and the ECO leave fixed wires alone. The signal route took 33 min 52 s
+and ended with 0 violations::
+
+   [INFO DRT-0199]   Number of violations = 25049.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   the signal route kept 275 fixed clock wires, 0 written back as ROUTED and fixed again
+
+The first ECO round (eco-19) stopped in hold repair::
+
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_retire.g_fifo\[13\].u_gate.enable
+
+The stage had kept the clock gates from repair along with the buffers, and
+the hold repair must buffer the gates' enable inputs. The stage now keeps
+only the buffers from repair. The gates cannot change cell in repair anyway,
+since ICG cells are barred from sizing, and they stay fixed in place. With
+the gates opened on the same database (eco-19b) the round passed::
+
+   before   setup WNS    10.87 ps  TNS       0.00 ps   hold WNS   -28.80 ps
+   nets rerouted: 760
+   the ECO kept 275 fixed clock wires, 0 written back as ROUTED and fixed again
+   after    setup WNS    33.27 ps  TNS       0.00 ps   hold WNS    -1.89 ps
+
+The second round was stopped to give its cores to the release run. The leaf
+nets were not routed alone after the clock-only route, as the first step of
+the plan had it; the full route came next instead.
+
 What was not tried
 ------------------
 

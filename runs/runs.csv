@@ -82,7 +82,7 @@ signoff-09r,2026-12-25,4e7dc63,sign-off,0.0500,0,0.0040,0,0,11040,the eco-18 dat
 signoff-09x,2026-12-25,4e7dc63,sign-off,0.0500,0,0.0040,0,0,11040,--release on eco-18 with the recorded figures: SIGNOFF PASS; 29 pass
 route-08a,2026-12-25,49225c4,clock route,,,,0,0,,clock-only route of the 275 upper clock nets on the release 1.1 global route with M1 to M5 blocked outside 0.6 um pin windows; one route with all windows; 1.495 um below M6 outside pin access on 5 nets; 17 nets with metal outside their own windows
 route-08b,2026-12-25,49225c4,clock route,,,,0,0,,the 17 nets routed again in the same session with their own windows: the router worked on its copy of the first route and the faults came back; stopped by the stage's check
-route-08c,2026-12-25,0ce8be6,clock route,,,,0,0,,one pass per session: 275 then 17 then 2 nets; every upper net drawn in 3 passes (19 min); 0.000 um below M6 outside pin access
+route-08c,2026-12-25,49225c4,clock route,,,,0,0,,one pass per session: 275 then 17 then 2 nets; every upper net drawn in 3 passes (19 min); 0.000 um below M6 outside pin access
 route-08d,2026-12-25,49225c4,detailed route,,,,0,0,,signal route of the route-08a database with its upper nets fixed; 33 min 52 s on 6 threads; 0 violations; 275 fixed wires kept
 eco-19,2026-12-25,49225c4,ECO,,,-0.0288,0,,,first round on route-08d: RSZ-3006 on a clock gate's enable net (gates kept from repair); stopped
-eco-19b,2026-12-25,0ce8be6,ECO,0.0333,0,-0.0019,0,0,,as eco-19 with the clock gates open to repair: 760 nets rerouted; 275 fixed wires kept; second round stopped for the release run
+eco-19b,2026-12-25,49225c4,ECO,0.0333,0,-0.0019,0,0,,as eco-19 with the clock gates opened to repair by a script on its input: 760 nets rerouted; 275 fixed wires kept; second round stopped for the release run

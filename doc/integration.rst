@@ -224,6 +224,12 @@ database, KLayout for the GDS, OpenSTA for the netlist, SPEF, SDC and Liberty),
 and ``make views`` fails on a view that does not load. ``make layout-report``
 writes the layout report to ``build/wcu/reports/layout_report.rpt``.
 
+In ``wcu.odb`` and ``wcu.def`` the wires of the 275 clock nets above the leaf
+level are FIXED, as are the 1,605 buffers and clock gates on those nets (the
+SRAMs are fixed from the floorplan on). The wires were routed before the
+signal nets, on M6 and M7 apart from the via stacks over their pins, and an
+ECO at the chip level should leave them as they are.
+
 Sign-off proves ``wcu.v`` equal to the synthesized netlist at every output,
 register and macro input, with ``scan_en`` at 0. The synthesized netlist is
 compared with the RTL in the same way, but 82 of those 40,275 compare points

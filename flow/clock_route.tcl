@@ -35,6 +35,10 @@ puts "clock nets above the leaf level: [llength $upper], [llength $nets] without
 # change, since ICG cells are barred from sizing. The upper nets that the
 # global router left partly below M6 get the guides of flow/clock_guides.tcl.
 if {$pass == 1} {
+  # Supply pins first, because global_connect leaves dont-touch cells alone
+  # (the two clk_reg delay cells of the tree stage were left without VDD
+  # and VSS in the release 1.2 run).
+  global_connect
   set fixed_cells 0
   foreach net $upper {
     $net setDoNotTouch 1

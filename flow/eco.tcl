@@ -213,6 +213,54 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
   foreach net $opened {
     $net setDoNotTouch 1
   }
+
+  # Repair cannot mend a long net behind a driver that it may not resize,
+  # such as a scan flop (wire16808/A at 320.6 ps against 320 ps after the
+  # last round of the release 1.2 run, 33 um from an SDFHx1). A signal net
+  # that still has a pin over the limit gets a BUFx4 beside its driver, which
+  # takes the loads over the margin.
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set slew_report [utl::redirectStringEnd]
+  set boosted 0
+  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+    set iterm [$block findITerm [string map {\\ {}} $name]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set far {}
+    foreach load [$net getITerms] {
+      set pin [get_pins -quiet [string map {\\ {}} [$load getName]]]
+      if {[$load isInputSignal] && $pin ne "" && [get_property $pin slew_max] > 256.0} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set inst_name "[string map {[ _ ] {} . _ \\ {} $ _} [[$driver getInst] getName]]_drive"
+    while {[$block findInst $inst_name] ne "NULL"} {
+      append inst_name _again
+    }
+    set buffer [odb::dbInst_create $block $buffer_master $inst_name]
+    set far_net [odb::dbNet_create $block "${inst_name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach load $far {
+      $load disconnect
+      $load connect $far_net
+    }
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr boosted
+  }
+  puts "nets over the slew limit after repair, given a buffer at the driver: $boosted"
   repair_timing -setup -setup_margin 2 -verbose
   repair_timing -hold -hold_margin 4 -verbose
 
@@ -273,6 +321,16 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
     set route_log [utl::redirectStringEnd]
     puts -nonewline $route_log
     if {!$failed} {
+      # The router ends on its iteration limit with violations left and no
+      # error (223 in the first round of the release 1.2 run, one of them a
+      # short to a fixed clock wire), and a later round does not look at
+      # them again.
+      set file [open $reports/eco_drc.rpt]
+      set left [regexp -all -line {^violation type:} [read $file]]
+      close $file
+      if {$left > 0} {
+        error "detailed route left $left violations, listed in $reports/eco_drc.rpt"
+      }
       break
     }
     set pins [regexp -all -inline {Pin (\S+/\S+) does not hav} $route_log]

@@ -86,3 +86,8 @@ route-08c,2026-12-25,49225c4,clock route,,,,0,0,,one pass per session: 275 then 
 route-08d,2026-12-25,49225c4,detailed route,,,,0,0,,signal route of the route-08a database with its upper nets fixed; 33 min 52 s on 6 threads; 0 violations; 275 fixed wires kept
 eco-19,2026-12-25,49225c4,ECO,,,-0.0288,0,,,first round on route-08d: RSZ-3006 on a clock gate's enable net (gates kept from repair); stopped
 eco-19b,2026-12-25,49225c4,ECO,0.0333,0,-0.0019,0,0,,as eco-19 with the clock gates opened to repair by a script on its input: 760 nets rerouted; 275 fixed wires kept; second round stopped for the release run
+route-09,2026-12-25,3c38553,detailed route,0.0067,0,-0.0274,0,0,,release 1.2 attempt: clean clone make signoff (2 h 58 min on 15 cores); clock-only route in 3 passes (17 min) then the signal route (27 min) with the 275 fixed upper wires kept; 0.000 um of upper clock wire below M6 outside pin access
+eco-20,2026-12-25,3c38553,ECO,0.0259,0,-0.0013,0,223,,first round: 252 repair and 119 hold buffers; 753 nets rerouted; the detailed route stopped at its iteration limit with 223 violations unreported; fixed wires kept
+eco-21,2026-12-25,3c38553,ECO,0.0260,0,0.0043,0,0,,second round: 8 repair and 6 hold buffers; 26 nets rerouted; 0 violations reported in the rerouted regions
+eco-22,2026-12-25,3c38553,ECO,0.0260,0,0.0043,0,0,11040,third round: wire16808/A at 320.6 ps left by repair (scan flop driver); 0 nets rerouted; final database
+signoff-10,2026-12-25,3c38553,sign-off,0.0260,0,0.0042,0,1,11040,SIGNOFF FAIL on eco-22: 24 pass; 1 M2 short clock_tree_branch_236_net to net9195 (routing and lvs); wire16808/A 0.3206 ns (electrical); two clk_reg delay cells without supplies (grid; ir gave no result); project checks pass apart from vt-mix-bad (its case stopped on a dont-touch cell); layout report 0.000 um

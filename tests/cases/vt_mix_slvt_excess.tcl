@@ -19,7 +19,7 @@ foreach inst $logic {
     break
   }
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_L $name]} {
+  if {![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch]} {
     continue
   }
   set twin [$db findMaster [string range $name 0 end-1]SL]

@@ -11,7 +11,10 @@ block, `wcu`, on ASAP7 at 800 MHz with eight 256x128 bank SRAMs and two
 ![wcu at the 52% outline: eight bank SRAMs in two rows, the two ring SRAMs on the east side and the keep-out at the north-east corner, release 1.1 database (eco-18)](runs/floorplan.png)
 
 The routed layout and the clock nets of the release 1.1 database (eco-18) are in
-[runs/layout.png](runs/layout.png) and [runs/clock.png](runs/clock.png).
+[runs/layout.png](runs/layout.png) and [runs/clock.png](runs/clock.png). The
+clock nets of the latest full run (route-09, not a release), with the upper
+nets routed alone on M6 and M7, are in
+[runs/clock-route-09.png](runs/clock-route-09.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -21,28 +24,42 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-Release 1.1 is commit 4e7dc63. Sign-off passes on its database
-(`SIGNOFF PASS wcu: 29 passed`), but the block is **not signed off**: the
-project's layout report misses on 19 um of upper clock wire below M6, which
-stands in [signoff/pending](signoff/pending) with its figure, its cause and
-the four attempts made on it.
+Release 1.1 (commit 4e7dc63) is still the latest release, and the block is
+**not signed off**.
 
-The release run (`make signoff` from a clean clone of 76296eb, record
-[runs/release-1.1.rst](runs/release-1.1.rst)) rebuilt the block from
-synthesis to GDS in 1 h 47 min and judged it in 2 h 41 min in all. Sign-off
-passes every check, among them equivalence, gate-level simulation, crossings,
-mutants, slack in both modes at every corner (setup +50.0 ps, hold +4.0 ps),
-slew and capacitance (worst slew 0.282 ns against 0.32 ns), clocks (clock-pin
-slew 50.8 ps at TT, port-register skew 33.7 ps), DRC, LVS, the grid and IR
-drop (1.31%), the record and the lock. Inside `make signoff` it failed only
-because the pending list of 76296eb still held the `scan_en` slew row, which
-nothing failed under. Commit 4e7dc63 removes that row and changes no flow
-input, and sign-off on the same database then passed, as did `--record` and
-`--release`. Every project check passes apart from the layout report.
+Since then the clock nets above the leaf level are routed alone, before the
+signal nets, with M1 to M5 blocked outside a window round each of their pins,
+and fixed (`make clock-route`, runs [route-08](runs/route-08.rst)). A clean
+clone of commit 3c38553 ran `make signoff` in 2 h 58 min on 15 cores, with
+trial runs beside it for part of the time
+([runs/route-09.rst](runs/route-09.rst)). It closed the clock layers: the
+layout report finds 0.000 um of upper clock wire below M6 outside pin access
+(18.96 um in release 1.1), and every project check passes apart from a bad
+case that could not run. Sign-off failed, so release 1.2 is not declared:
 
-Release 1.0 (commit e716825, [runs/release-1.0.rst](runs/release-1.0.rst))
-had the same route and missed on the `scan_en` slew. The ECO now splits a tree
-net that repair leaves over the slew limit, which closed it.
+- a short between `clock_tree_branch_236_net` and `net9195` (LVS and
+  routing), left by the first ECO round, whose detailed route stopped with
+  223 violations that nothing read;
+- one pin 0.6 ps over the slew limit (`wire16808/A`, 0.3206 ns), behind a
+  scan flop that repair may not resize;
+- two delay cells of the `clk_reg` tree without supplies (grid), so the IR
+  check gave no result.
+
+The flow now stops the ECO on any violation the router leaves, gives a
+net that repair cannot mend a buffer at its driver, and connects the
+supplies before the clock-only route marks the tree's buffers. These
+changes have not yet run in a full flow. The stall of the ECO's router
+is not understood. Setup is +26.0 ps and hold +4.2 ps in that run, in both
+modes at every corner, against +50.0 ps and +4.0 ps in release 1.1.
+
+Release 1.1 ([runs/release-1.1.rst](runs/release-1.1.rst)) came from a clean
+`make signoff` of 76296eb (2 h 41 min on 15 cores, 1 h 47 min of it to the
+GDS, with the project checks one after another). Sign-off passes on its
+database (`SIGNOFF PASS wcu: 29 passed`, also with `--record` and
+`--release`), and every project check passes apart from the layout report
+(18.96 um of upper clock wire below M6). Release 1.0 (commit e716825,
+[runs/release-1.0.rst](runs/release-1.0.rst)) had the same route and missed
+on the `scan_en` slew.
 
 ## RTL freeze and outline
 
@@ -62,7 +79,9 @@ from the die and a few named channel widths (specification, Floorplan).
 
 Figures come from the release 1.1 run of commit 76296eb (runs route-07 to
 signoff-09b, database eco-18; sign-off figures from signoff-09b at commit
-4e7dc63), with the project's checks on the same database.
+4e7dc63), with the project's checks on the same database. The latest full
+run (route-09, commit 3c38553) is not a release, because sign-off failed on
+it; its record compares its figures with these.
 Slack is at SS for setup and the worst corner for hold, with extracted
 parasitics and 5% derates. The SRAM Liberty views are typical only, so every
 figure that depends on them is an estimate.
@@ -84,7 +103,7 @@ figure that depends on them is an estimate.
 | Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | eco-18, `make layout-report` |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M9 | signoff-09b |
 | Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 45,882 M6 and 0 of 19,642 M7 shapes on them | eco-18, `make layout-report` |
-| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 18.96 um below M6 outside pin access on 36 nets, M5 jogs and via landings (miss; 1,802 um on the stock tree) | eco-18, `make layout-report` |
+| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 18.96 um below M6 outside pin access on 36 nets, M5 jogs and via landings (miss; 1,802 um on the stock tree); 0.000 um in run route-09 with the upper nets routed alone | eco-18, `make layout-report`; route-09 |
 | Padding | one site beside scan flops and cells of four or more inputs | 0 cells closer than one site | eco-18, `make check-floorplan-final` |
 | Static IR drop | 2% per rail | 1.31% on the worst rail | signoff-09b |
 | Power | workload at 800 MHz | 104.05 mW (SRAMs at the specification's 6 and 4 mW) | signoff-09b |
@@ -99,18 +118,25 @@ figure that depends on them is an estimate.
 
 ## Open items
 
-Every open item stands in [signoff/pending](signoff/pending):
+Every open item stands in [signoff/pending](signoff/pending), with the
+figures of run route-09 ([runs/route-09.rst](runs/route-09.rst)):
 
-- Clock wire below M6 above the leaves: 18.96 um on 36 nets, from M5 jogs and
-  via landings of the detailed router on the upper nets. Layer ranges for
-  clock nets, own M6 and M7 guides for the nets left low, one-track guides on
-  all upper nets, and guides on whole global-routing cells were tried; the
-  second gave this figure (from 1,802 um on the stock tree). The last
-  attempt ([runs/route-06.rst](runs/route-06.rst)) showed that the upper
-  nets, routed alone, change tracks at every detailed-routing worker
-  boundary. Aligning their guides to the routing grid cut that from 17.4 to
-  12.8 um in a clock-only route, but gave 23.7 um in the full route, so it
-  was reverted.
+- A short on M2 between `clock_tree_branch_236_net` and `net9195` (routing
+  and LVS). The first ECO round's detailed route ended at its iteration
+  limit with 223 violations and no error, and the later rounds did not look
+  at them again. The ECO now stops on any violation the router leaves. Why
+  the incremental route stalls on this database, where the signal route
+  before it ended clean, is not known.
+- `wire16808/A` at 0.3206 ns against 0.32 ns at SS, 33 um behind an SDFHx1
+  scan flop. The ECO now gives such a net a BUFx4 at its driver; not yet run
+  in a full flow.
+- The supply pins of the two `clk_reg` delay cells on no net (grid), and so
+  no IR result. The clock-only route now connects the supplies before it
+  marks the tree's buffers dont-touch; not yet run in a full flow.
+
+The clock-layer miss of release 1.1 (18.96 um after four attempts with
+guides, runs route-03 to route-06) is closed in run route-09 by the
+clock-only route, and its pending row is gone.
 
 Weaknesses seen so far:
 
@@ -134,13 +160,21 @@ Weaknesses seen so far:
 - The `clk` skew of 72.3 ps at SS leaves 7.7 ps to the target. A trim of the
   early leaves on the routed database was tried and dropped, because it needed
   822 hold buffers against 96 (runs/route-04.rst).
-- Hold slack is +4.0 ps at FF, on a scan hop between two flops whose clock
-  gate copies arrive 31 ps apart. No run of the project times the block's
+- Hold slack is +4.0 ps at FF in release 1.1, on a scan hop between two
+  flops whose clock gate copies arrive 31 ps apart (+4.2 ps in run route-09,
+  on the input `fd_done_lpn[16]`). No run of the project times the block's
   netlist flat inside a top level, so how much of that margin survives at the
   chip is not known.
-- The `scan_en` tree meets the slew limit only after the ECO splits one of its
-  nets (`scan_en_tree_3_1_net`, one BUFx12f driving eight buffers over about
-  60 x 90 um). The tree script sizes it for 0.32 ns at placement and does not
+- Setup slack fell from +50.0 ps to +26.0 ps in run route-09, the first with
+  the clock-only route. The cause was not examined.
+- The clock-only route needs three passes (17 min), because a net may drop
+  below M6 inside another net's pin window, and a second route in the same
+  OpenROAD session works on the router's copy of the first. Its figures
+  before the signal route estimate the leaf nets from placement.
+- In release 1.1 the `scan_en` tree met the slew limit only after the ECO
+  split one of its nets (`scan_en_tree_3_1_net`, one BUFx12f driving eight
+  buffers over about 60 x 90 um); in run route-09 repair alone kept it within
+  the limit. The tree script sizes it for 0.32 ns at placement and does not
   foresee the routed load.
 - The ECO's repair estimates the nets it touches even after the extraction is
   read again, so a round can judge paths met that the routed result misses;
@@ -176,7 +210,7 @@ It runs the four-state reset simulation and its two failing cases, synthesis and
 flow through placement and a first global route, the floorplan check and its
 failing case, sign-off's early checks on the placed database, and
 `signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants`. A clean
-checkout took 16 minutes on 15 cores at commit c9e5419.
+checkout took 17 minutes (992 s) on 15 cores at commit 3c38553.
 
 Other targets:
 
@@ -184,7 +218,7 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `clock-route`, `route`, `eco` | One flow stage each, rebuilt only when its inputs' content changes; `clock-route` routes the upper clock nets alone and fixes them, `eco` writes `final.odb` |
 | `make gds`, `make views` | The GDS and the hand-off views (netlists, abstract, SDC, SPEF, Liberty), see the integration notes |
-| `make signoff` | Everything from the checkout to GDS, then `signoff run signoff/wcu.toml` and every project check below, with a summary table |
+| `make signoff` | Everything from the checkout to GDS, then `signoff run signoff/wcu.toml` with every project check below beside it, and a summary table (2 h 58 min on 15 cores in run route-09) |
 | `make check-floorplan`, `check-floorplan-final` | Holds the placed or the final design to the floorplan and scan targets |
 | `make layout-report` | Clock wirelength by layer and block shapes on reserved tracks and in the keep-out, from the final database |
 | `make clock-tree` | Skew, insertion delay and port-register spread of each clock at the slow, fast and typical corners |

@@ -84,13 +84,26 @@ signal nets (78 shorts on M2). The router raised no error, the ECO did not
 read the count, and the second and third rounds reported 0 violations in the
 regions that they rerouted. One short survived: the M2 pin access of
 ``clock_tree_branch_236_net`` over the pin of ``_57763_`` on ``net9195``.
-The signal route before it had ended with 0 violations, as in every earlier
-run, so the stall came with the ECO's incremental route on a database with
-fixed nets. The ECO now reads the router's violation report after each
-route and stops on any violation (on this run's first-round report it gives
-``detailed route left 223 violations``). Why the router stalls is not known
-yet; a replay of the first round with the upper wires written as ROUTED for
-the route is in progress at the time of writing (see the closing paragraph).
+The round's first detailed route had stopped in its second iteration on a
+pin without an access point::
+
+   [ERROR DRT-1231] Pin g_bank\[6\].u_bank.g_entry\[5\].data\[109\]$_DFF_P_/SI does not have access point
+   pin without access point: g_bank\[6\].u_bank.g_entry\[5\].data\[109\]$_DFF_P_/SI
+   wires removed around those pins: 54
+
+The ECO's rescue then removed the wires around that pin and called the
+router again in the same OpenROAD session, and it was this second route that
+stalled at 223. Release 1.1 never took that path. A replay of the round on
+this run's routed database with the upper clock wires written as ROUTED for
+the route (eco-20r) hit the same pin, stalled at 223 in the same way, and
+changed one of the upper wires, so the fixed wires are not the cause. Run
+route-08b showed the same behaviour in the clock-only route: a second
+``detailed_route`` in one session works on the router's copy of the design
+from the first, wires removed since included. The rescue therefore has to
+route again in a session of its own, as the clock-only route's passes do;
+that change is not made yet. Until it is, the ECO reads the router's
+violation report after each route and stops on any violation (on this run's
+first-round report it gives ``detailed route left 223 violations``).
 
 **Slew.** ``wire16808/A`` sits 33 um from the scan flop that drives it
 (``u_commit.g_window[2].g_source[0].bucket[54]``, an SDFHx1). Repair may not
@@ -133,10 +146,12 @@ Setup and hold stay positive in both modes at every corner. The setup
 margin halved: the worst path now ends at
 ``u_commit.commit_bucket_decided[6]`` (+26.0 ps). The port registers' mean
 ``clk`` arrival moved from 251.7 to 254.3 ps at SS; why the worst path lost
-24 ps was not examined. The worst hold path at FF is no longer the scan
-hop of release 1.1 but the input ``fd_done_lpn[16]`` to
-``u_retire.g_done[1].stored_lpn[16]`` (+4.2 ps); the scan hop between the
-clusters of ``g_bank[1].u_bank.g_entry[3]`` was not looked at separately.
+24 ps was not examined. The worst hold path at FF is now the input
+``fd_done_lpn[16]`` to ``u_retire.g_done[1].stored_lpn[16]`` (+4.2 ps). The
+scan hops that cross leaf clusters stay next in line: the worst hop of
+release 1.1, ``g_bank[1].u_bank.g_entry[3].data[23]`` to ``data[17]``, has
++4.9 ps at FF (+4.0 ps before), and ``g_entry[4].data[23]`` to ``data[20]``
++4.3 ps, from sign-off's FF path table.
 
 The clock tree before any signal route (``make clock-tree-preroute``, upper
 nets extracted, the rest estimated from placement): ``clk`` skew 67.5 ps at

@@ -48,8 +48,9 @@ case that could not run. Sign-off failed, so release 1.2 is not declared:
 The flow now stops the ECO on any violation the router leaves, gives a
 net that repair cannot mend a buffer at its driver, and connects the
 supplies before the clock-only route marks the tree's buffers. These
-changes have not yet run in a full flow. The stall of the ECO's router
-is not understood. Setup is +26.0 ps and hold +4.2 ps in that run, in both
+changes have not yet run in a full flow. The stall came from the ECO's
+pin-access rescue, which routes a second time in the same OpenROAD session;
+moving that route into a session of its own is the next change. Setup is +26.0 ps and hold +4.2 ps in that run, in both
 modes at every corner, against +50.0 ps and +4.0 ps in release 1.1.
 
 Release 1.1 ([runs/release-1.1.rst](runs/release-1.1.rst)) came from a clean
@@ -122,11 +123,13 @@ Every open item stands in [signoff/pending](signoff/pending), with the
 figures of run route-09 ([runs/route-09.rst](runs/route-09.rst)):
 
 - A short on M2 between `clock_tree_branch_236_net` and `net9195` (routing
-  and LVS). The first ECO round's detailed route ended at its iteration
-  limit with 223 violations and no error, and the later rounds did not look
-  at them again. The ECO now stops on any violation the router leaves. Why
-  the incremental route stalls on this database, where the signal route
-  before it ended clean, is not known.
+  and LVS). The first ECO round met a pin without an access point, and its
+  rescue removed the wires round the pin and routed again in the same
+  OpenROAD session. That second route stalled at 223 violations without an
+  error, and the later rounds did not look at them again. A second route in
+  one session works on the router's stale copy of the design (as in run
+  route-08b), so the rescue must route in a session of its own; not yet
+  done. The ECO now stops on any violation the router leaves.
 - `wire16808/A` at 0.3206 ns against 0.32 ns at SS, 33 um behind an SDFHx1
   scan flop. The ECO now gives such a net a BUFx4 at its driver; not yet run
   in a full flow.

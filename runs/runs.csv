@@ -91,4 +91,4 @@ eco-20,2026-12-25,3c38553,ECO,0.0259,0,-0.0013,0,223,,first round: 252 repair an
 eco-21,2026-12-25,3c38553,ECO,0.0260,0,0.0043,0,0,,second round: 8 repair and 6 hold buffers; 26 nets rerouted; 0 violations reported in the rerouted regions
 eco-22,2026-12-25,3c38553,ECO,0.0260,0,0.0043,0,0,11040,third round: wire16808/A at 320.6 ps left by repair (scan flop driver); 0 nets rerouted; final database
 signoff-10,2026-12-25,3c38553,sign-off,0.0260,0,0.0042,0,1,11040,SIGNOFF FAIL on eco-22: 24 pass; 1 M2 short clock_tree_branch_236_net to net9195 (routing and lvs); wire16808/A 0.3206 ns (electrical); two clk_reg delay cells without supplies (grid; ir gave no result); project checks pass apart from vt-mix-bad (its case stopped on a dont-touch cell); layout report 0.000 um
-eco-20r,2026-12-25,1a41e27,ECO,,,,0,223,,replay of eco-20 on the route-09 database with the upper clock wires written as ROUTED for the route: the same DRT-1231 at g_bank[6] data[109]/SI, the rescue's second route in the session stalled at 223 again, and one upper wire changed; the stall comes from the rescue, not from the fixed wires
+eco-20r,2026-12-25,3c38553,ECO,,,,0,223,,replay of eco-20 on the route-09 database (eco.tcl of 3c38553 with the driver buffer added) with the upper clock wires written as ROUTED for the route: the same DRT-1231 at g_bank[6] data[109]/SI, the rescue's second route in the session stalled at 223 again, and one upper wire changed; the stall comes from the rescue, not from the fixed wires

@@ -307,117 +307,12 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
   puts "nets rerouted: [dict size $touched]"
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-  # The router can stop on a pin without an access point (DRT-1231), often
-  # far from any change, because pin access is searched again around the
-  # wires already in place. The wires of the pin's net and of every net with
-  # a guide over the pin's cell below M5 are taken out, and the route runs
-  # again. After two such attempts every wire goes, and the whole block is
-  # routed again along its guides.
-  set reach [expr {round(0.5 * $dbu)}]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-    set route_log [utl::redirectStringEnd]
-    puts -nonewline $route_log
-    if {!$failed} {
-      # The router ends on its iteration limit with violations left and no
-      # error (223 in the first round of the release 1.2 run, one of them a
-      # short to a fixed clock wire), and a later round does not look at
-      # them again.
-      set file [open $reports/eco_drc.rpt]
-      set left [regexp -all -line {^violation type:} [read $file]]
-      close $file
-      if {$left > 0} {
-        error "detailed route left $left violations, listed in $reports/eco_drc.rpt"
-      }
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+/\S+) does not hav} $route_log]
-    if {$attempt >= 4 || [llength $pins] == 0} {
-      error "detailed route failed: $message"
-    }
-    if {$attempt == 3} {
-      set cleared 0
-      foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {![$net isSpecial] && $wire ne "NULL" && ![dict exists $fixed_nets $net]} {
-          odb::dbWire_destroy $wire
-          incr cleared
-        }
-      }
-      puts "pins without access point after two attempts, all $cleared wires removed"
-      continue
-    }
-    set areas {}
-    foreach {- pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "detailed route failed on $pin, which is not in the database"
-      }
-      set box [$inst getBBox]
-      lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL" &&
-          ![dict exists $fixed_nets [$iterm getNet]]} {
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-      }
-      puts "pin without access point: $pin"
-    }
-    set cleared 0
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {[$net isSpecial] || $wire eq "NULL" || [dict exists $fixed_nets $net]} {
-        continue
-      }
-      set near 0
-      foreach guide [$net getGuides] {
-        if {[[$guide getLayer] getRoutingLevel] > 4} {
-          continue
-        }
-        set box [$guide getBox]
-        foreach area $areas {
-          lassign $area x0 y0 x1 y1
-          if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            set near 1
-          }
-        }
-      }
-      if {$near} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    puts "wires removed around those pins: $cleared"
-  }
-  set_case_analysis 0 [get_ports scan_en]
 } else {
   puts "no violations, so the routing is left as it is"
 }
 
-keep_fixed_wires $upper $drawn "the ECO"
-
-# Fill
-# The SLVT cells need the SLVT fillers.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-write_db $::env(FINAL_ODB)
-
-# Timing of the final database
-foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $reports/eco_final.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-timing_summary after $reports/eco_summary.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/eco_after_ends.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $reports/eco_after_ends.rpt
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/eco_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_after_electrical.rpt
+# The detailed route runs in sessions of its own (eco_route.tcl), because a
+# second route in one session works on the router's stale copy of the
+# design. The nets without a wire are routed there.
+keep_fixed_wires $upper $drawn "the ECO repair"
+write_db $::env(ECO_REPAIRED_ODB)

@@ -68,17 +68,32 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha
 # leaves the routing as it is when that shows no violation. The second round
 # mends what the rerouting of the first moved, and the third the nets of the
 # second's new buffers, whose wire repair could only estimate (eco-08 left
-# two of them over the slew limit at sign-off).
+# two of them over the slew limit at sign-off). The route after the repair
+# gets up to four sessions: one that stops on a pin without an access point
+# lists the wires to take out (exit status 3), and the next starts again
+# from the repaired database.
+ECO_ROUTE_ATTEMPTS := 1 2 3 4
+
 define eco_round
 $(BUILD_DIR)/eco$(1).sha: $(2) FORCE
-	$$(call content_hash,$$@,$$< flow/extract.tcl flow/eco.tcl flow/net_names.tcl flow/clock_wires.tcl constraints/wcu_func.sdc,$$(LIBRARY_SETTINGS) $$(PLACE_SETTINGS))
+	$$(call content_hash,$$@,$$< flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/net_names.tcl flow/clock_wires.tcl constraints/wcu_func.sdc,$$(LIBRARY_SETTINGS) $$(PLACE_SETTINGS))
 
 $(3): $(BUILD_DIR)/eco$(1).sha
+	@rm -f $$@ $(BUILD_DIR)/eco$(1)_repaired.odb $(BUILD_DIR)/eco$(1)_clear.txt $(BUILD_DIR)/eco$(1)_route.log
 	ROUTE_ODB=$(2) ROUTE_SPEF=$(basename $(2)).spef \
 	  $$(ROUTE_RUN) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/extract$(1).log; test $$$${PIPESTATUS[0]} -eq 0
-	ROUTE_ODB=$(2) ROUTE_SPEF=$(basename $(2)).spef FINAL_ODB=$$@ \
+	ROUTE_ODB=$(2) ROUTE_SPEF=$(basename $(2)).spef ECO_REPAIRED_ODB=$(BUILD_DIR)/eco$(1)_repaired.odb \
 	  FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports/eco$(1) \
 	  $$(ROUTE_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+	for attempt in $$(ECO_ROUTE_ATTEMPTS); do \
+	  ECO_REPAIRED_ODB=$(BUILD_DIR)/eco$(1)_repaired.odb ECO_CLEAR_LIST=$(BUILD_DIR)/eco$(1)_clear.txt \
+	  ECO_ROUTE_ATTEMPT=$$$$attempt FINAL_ODB=$$@ FUNC_SDC=constraints/wcu_func.sdc REPORT_DIR=$(BUILD_DIR)/reports/eco$(1) \
+	    $$(ROUTE_RUN) flow/eco_route.tcl 2>&1 | tee -a $(BUILD_DIR)/eco$(1)_route.log; \
+	  status=$$$${PIPESTATUS[0]}; \
+	  [ $$$$status -eq 3 ] || break; \
+	done; \
+	[ $$$$status -eq 0 ] && test -s $$@
+	rm -f $(BUILD_DIR)/eco$(1)_repaired.odb
 endef
 
 $(eval $(call eco_round,1,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/eco1.odb))

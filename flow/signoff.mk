@@ -1,6 +1,6 @@
 # Sign-off of the final layout: the signoff run and the project's own checks
 
-.PHONY: signoff clock-tree clock-tree-bad clock-tree-preroute clock-wires clock-wires-bad vt-mix vt-mix-bad \
+.PHONY: signoff clock-tree clock-tree-bad clock-tree-preroute clock-route-tracks clock-wires clock-wires-bad vt-mix vt-mix-bad \
   check-floorplan-final check-floorplan-final-bad scan-shift-final scan-shift-final-bad
 
 SIGNOFF     ?= signoff
@@ -66,6 +66,14 @@ clock-tree-preroute: $(BUILD_DIR)/clock_route.odb
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# Upper clock wire inside and outside the global route's guides, a report
+# without a verdict
+clock-route-tracks: $(BUILD_DIR)/clock_route.odb $(BUILD_DIR)/groute.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	CLOCK_ROUTE_ODB=$(BUILD_DIR)/clock_route.odb GROUTE_ODB=$(BUILD_DIR)/groute.odb \
+	  $(OPENROAD_RUN) scripts/clock_route_tracks.tcl 2>&1 | tee $(BUILD_DIR)/reports/clock_route_tracks.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 # A port register of rd0_ clocked late through delay cells must fail the
 # check, on that interface and register. One corner is enough to show it.

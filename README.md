@@ -226,6 +226,7 @@ Other targets:
 | `make layout-report` | Clock wirelength by layer and block shapes on reserved tracks and in the keep-out, from the final database |
 | `make clock-tree` | Skew, insertion delay and port-register spread of each clock at the slow, fast and typical corners |
 | `make clock-tree-preroute` | The same on the clock-only route, with the rest of the tree estimated from placement |
+| `make clock-route-tracks` | Upper clock wire by layer inside and outside the nets' own global-route guides, which shows how much of it the global router did not count (a report, no verdict) |
 | `make clock-wires` | Holds every upper clock wire of the final database to the clock-only route's record, and FIXED |
 | `make vt-mix` | SLVT share of the logic cells |
 | `make scan-shift`, `scan-shift-final` | Shift simulation through every chain of the placed or the final netlist |

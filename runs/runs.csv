@@ -93,3 +93,8 @@ eco-22,2026-12-25,3c38553,ECO,0.0260,0,0.0043,0,0,11040,third round: wire16808/A
 signoff-10,2026-12-25,3c38553,sign-off,0.0260,0,0.0042,0,1,11040,SIGNOFF FAIL on eco-22: 24 pass; 1 M2 short clock_tree_branch_236_net to net9195 (routing and lvs); wire16808/A 0.3206 ns (electrical); two clk_reg delay cells without supplies (grid; ir gave no result); project checks pass apart from vt-mix-bad (its case stopped on a dont-touch cell); layout report 0.000 um
 eco-20r,2026-12-25,3c38553,ECO,,,,0,223,,replay of eco-20 on the route-09 database (eco.tcl of 3c38553 with the driver buffer added) with the upper clock wires written as ROUTED for the route: the same DRT-1231 at g_bank[6] data[109]/SI, the rescue's second route in the session stalled at 223 again, and one upper wire changed; the stall comes from the rescue, not from the fixed wires
 eco-23,2026-12-25,ab6d91e,ECO,0.0259,0,-0.0013,0,0,,replay of the first ECO round on the route-09 database with the route in OpenROAD sessions of its own: attempt 1 met DRT-1231 at the same pin (after 5785 and 215 violations) and listed 57 nets; attempt 2 took 55 wires out of the repaired database and routed 808 nets to 0 violations (14 min on 8 threads); 275 fixed wires kept
+route-10,2026-12-25,60838b7,detailed route,0.0071,0,-0.0275,0,0,,release 1.2 attempt 2: clean clone make signoff (2 h 43 min on 15 cores); global route and both routes byte for byte those of the 6d21adf clone; 275 fixed upper wires kept; the signal route put net9195's access via on the M2 pin access of clock_tree_branch_236_net and reported 0 violations (check_drc on route.odb finds the short)
+eco-24,2026-12-25,60838b7,ECO,0.0282,0,-0.0014,0,0,,first round: 252 repair and 120 hold buffers; 754 nets rerouted; session 1 stopped on DRT-1231 at g_bank[6] data[109]/SI and listed 57 nets; session 2 routed 809 nets to 0 violations
+eco-25,2026-12-25,60838b7,ECO,0.0293,0,0.0043,0,0,,second round: 7 repair and 5 hold buffers; 22 nets rerouted; 0 violations
+eco-26,2026-12-25,60838b7,ECO,0.0293,0,0.0043,0,0,11040,third round: no violation; routing left as it is; final database
+signoff-11,2026-12-25,0625966,sign-off,0.0293,0,0.0042,0,1,11040,SIGNOFF FAIL on eco-26: 27 pass; the M2 short clock_tree_branch_236_net to net9195 of route-09 again (routing and lvs); electrical (worst slew 0.2815 ns) grid and ir (1.31%) pass; every project check passes; layout report 0.000 um

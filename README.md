@@ -12,8 +12,8 @@ block, `wcu`, on ASAP7 at 800 MHz with eight 256x128 bank SRAMs and two
 
 The routed layout and the clock nets of the release 1.1 database (eco-18) are in
 [runs/layout.png](runs/layout.png) and [runs/clock.png](runs/clock.png). The
-clock nets of the latest full run (route-09, not a release), with the upper
-nets routed alone on M6 and M7, are in
+clock nets of runs route-09 and route-10 (not releases, with the same upper
+clock wires), with the upper nets routed alone on M6 and M7, are in
 [runs/clock-route-09.png](runs/clock-route-09.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
@@ -29,29 +29,26 @@ Release 1.1 (commit 4e7dc63) is still the latest release, and the block is
 
 Since then the clock nets above the leaf level are routed alone, before the
 signal nets, with M1 to M5 blocked outside a window round each of their pins,
-and fixed (`make clock-route`, runs [route-08](runs/route-08.rst)). A clean
-clone of commit 3c38553 ran `make signoff` in 2 h 58 min on 15 cores, with
-trial runs beside it for part of the time
-([runs/route-09.rst](runs/route-09.rst)). It closed the clock layers: the
-layout report finds 0.000 um of upper clock wire below M6 outside pin access
-(18.96 um in release 1.1), and every project check passes apart from a bad
-case that could not run. Sign-off failed, so release 1.2 is not declared:
+and fixed (`make clock-route`, runs [route-08](runs/route-08.rst)). This
+closes the clock layers: the layout report finds 0.000 um of upper clock wire
+below M6 outside pin access (18.96 um in release 1.1). Two clean clones ran
+`make signoff` with it, and both failed sign-off on the same M2 short between
+`clock_tree_branch_236_net` and `net9195` (routing and LVS):
 
-- a short between `clock_tree_branch_236_net` and `net9195` (LVS and
-  routing), left by the first ECO round, whose detailed route stopped with
-  223 violations that nothing read;
-- one pin 0.6 ps over the slew limit (`wire16808/A`, 0.3206 ns), behind a
-  scan flop that repair may not resize;
-- two delay cells of the `clk_reg` tree without supplies (grid), so the IR
-  check gave no result.
+- route-09, commit 3c38553 ([runs/route-09.rst](runs/route-09.rst)), 2 h
+  58 min on 15 cores, also missed on one slew and on two delay cells without
+  supplies, and its first ECO round stalled in a second route in the same
+  OpenROAD session;
+- route-10, commit 60838b7 ([runs/route-10.rst](runs/route-10.rst)), 2 h
+  43 min on 15 cores, with the ECO's route in sessions of its own, passed
+  every other sign-off check (27) and every project check.
 
-The flow now stops the ECO on any violation the router leaves, gives a
-net that repair cannot mend a buffer at its driver, and connects the
-supplies before the clock-only route marks the tree's buffers. These
-changes have not yet run in a full flow. The stall came from the ECO's
-pin-access rescue, which routes a second time in the same OpenROAD session;
-moving that route into a session of its own is the next change. Setup is +26.0 ps and hold +4.2 ps in that run, in both
-modes at every corner, against +50.0 ps and +4.0 ps in release 1.1.
+The short comes from the signal route. The clock-only route draws the clock
+net's M2 pin access over a neighbouring cell, the signal route reaches that
+cell's pin with a via on the same track, and the router reports 0 violations
+although its own `check_drc` finds the short. No fix is in the flow yet.
+In route-10 setup is +29.3 ps and hold +4.2 ps, in both modes at every
+corner, against +50.0 ps and +4.0 ps in release 1.1.
 
 Release 1.1 ([runs/release-1.1.rst](runs/release-1.1.rst)) came from a clean
 `make signoff` of 76296eb (2 h 41 min on 15 cores, 1 h 47 min of it to the
@@ -81,7 +78,7 @@ from the die and a few named channel widths (specification, Floorplan).
 Figures come from the release 1.1 run of commit 76296eb (runs route-07 to
 signoff-09b, database eco-18; sign-off figures from signoff-09b at commit
 4e7dc63), with the project's checks on the same database. The latest full
-run (route-09, commit 3c38553) is not a release, because sign-off failed on
+run (route-10, commit 60838b7) is not a release, because sign-off failed on
 it; its record compares its figures with these.
 Slack is at SS for setup and the worst corner for hold, with extracted
 parasitics and 5% derates. The SRAM Liberty views are typical only, so every
@@ -104,7 +101,7 @@ figure that depends on them is an estimate.
 | Keep-out | 30 x 30 um north-east, no cells or M1 to M7 shapes | 0 cells, 0 shapes | eco-18, `make layout-report` |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M9 | signoff-09b |
 | Reserved tracks | one M6 and one M7 track in four, no block shapes | 0 of 45,882 M6 and 0 of 19,642 M7 shapes on them | eco-18, `make layout-report` |
-| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 18.96 um below M6 outside pin access on 36 nets, M5 jogs and via landings (miss; 1,802 um on the stock tree); 0.000 um in run route-09 with the upper nets routed alone | eco-18, `make layout-report`; route-09 |
+| Clock routing | above the leaf buffers on M6 and M7 only, apart from pin access | 18.96 um below M6 outside pin access on 36 nets, M5 jogs and via landings (miss; 1,802 um on the stock tree); 0.000 um in runs route-09 and route-10 with the upper nets routed alone | eco-18, `make layout-report`; route-10 |
 | Padding | one site beside scan flops and cells of four or more inputs | 0 cells closer than one site | eco-18, `make check-floorplan-final` |
 | Static IR drop | 2% per rail | 1.31% on the worst rail | signoff-09b |
 | Power | workload at 800 MHz | 104.05 mW (SRAMs at the specification's 6 and 4 mW) | signoff-09b |
@@ -120,26 +117,24 @@ figure that depends on them is an estimate.
 ## Open items
 
 Every open item stands in [signoff/pending](signoff/pending), with the
-figures of run route-09 ([runs/route-09.rst](runs/route-09.rst)):
+figures of run route-10 ([runs/route-10.rst](runs/route-10.rst)):
 
-- A short on M2 between `clock_tree_branch_236_net` and `net9195` (routing
-  and LVS). The first ECO round met a pin without an access point, and its
-  rescue removed the wires round the pin and routed again in the same
-  OpenROAD session. That second route stalled at 223 violations without an
-  error, and the later rounds did not look at them again. A second route in
-  one session works on the router's stale copy of the design (as in run
-  route-08b), so the rescue must route in a session of its own; not yet
-  done. The ECO now stops on any violation the router leaves.
-- `wire16808/A` at 0.3206 ns against 0.32 ns at SS, 33 um behind an SDFHx1
-  scan flop. The ECO now gives such a net a BUFx4 at its driver; not yet run
-  in a full flow.
-- The supply pins of the two `clk_reg` delay cells on no net (grid), and so
-  no IR result. The clock-only route now connects the supplies before it
-  marks the tree's buffers dont-touch; not yet run in a full flow.
+- A short on M2 between `clock_tree_branch_236_net` and `net9195` at
+  142.60, 99.71 um (routing and LVS). The clock-only route gives the clock
+  net 0.5 um of M2 pin access over the XOR2x2 `_57763_`. The signal route
+  then reaches that cell's pin on `net9195` with a via stack on the same M2
+  track and reports 0 violations, and each ECO round that reroutes the net
+  does the same, although the router's `check_drc` on the routed database
+  finds the short. No fix is in the flow yet. The clock-only route could
+  keep its M2 pin access off the tracks over other cells' pins, or the
+  signal route could take the fixed shapes as obstructions for pin access.
+  Either means running again from the clock-only route.
 
 The clock-layer miss of release 1.1 (18.96 um after four attempts with
-guides, runs route-03 to route-06) is closed in run route-09 by the
-clock-only route, and its pending row is gone.
+guides, runs route-03 to route-06) is closed in runs route-09 and route-10
+by the clock-only route. The slew miss behind a scan flop, the delay cells
+without supplies and the ECO's stalled route of run route-09 are gone in
+route-10.
 
 Weaknesses seen so far:
 
@@ -164,20 +159,28 @@ Weaknesses seen so far:
   early leaves on the routed database was tried and dropped, because it needed
   822 hold buffers against 96 (runs/route-04.rst).
 - Hold slack is +4.0 ps at FF in release 1.1, on a scan hop between two
-  flops whose clock gate copies arrive 31 ps apart (+4.2 ps in run route-09,
-  on the input `fd_done_lpn[16]`). No run of the project times the block's
+  flops whose clock gate copies arrive 31 ps apart (+4.2 ps in run route-10,
+  on the input `fd_done_lpn[18]`). No run of the project times the block's
   netlist flat inside a top level, so how much of that margin survives at the
   chip is not known.
-- Setup slack fell from +50.0 ps to +26.0 ps in run route-09, the first with
-  the clock-only route. The cause was not examined.
+- Setup slack is +29.3 ps in run route-10 against +50.0 ps in release 1.1.
+  The routed databases are close (+7.1 ps against -1.8 ps). The ECO's setup
+  repair acts only below a 2 ps margin, so in release 1.1 it mended the paths
+  that missed and gained 42 ps, while in route-10 it found no setup
+  violation and left the paths as routed.
+- The clock-only route draws the upper nets after global routing, and the
+  global router does not reserve their tracks. On M6 and M7, 472 um of their
+  7,130 um lie outside the tracks that the global router gave them
+  (`make clock-route-tracks`, run route-10), against 27% and 3% use of those
+  layers; the signal route met it with 0 violations.
 - The clock-only route needs three passes (17 min), because a net may drop
   below M6 inside another net's pin window, and a second route in the same
   OpenROAD session works on the router's copy of the first. Its figures
   before the signal route estimate the leaf nets from placement.
 - In release 1.1 the `scan_en` tree met the slew limit only after the ECO
   split one of its nets (`scan_en_tree_3_1_net`, one BUFx12f driving eight
-  buffers over about 60 x 90 um); in run route-09 repair alone kept it within
-  the limit. The tree script sizes it for 0.32 ns at placement and does not
+  buffers over about 60 x 90 um); in runs route-09 and route-10 repair alone
+  kept it within the limit. The tree script sizes it for 0.32 ns at placement and does not
   foresee the routed load.
 - The ECO's repair estimates the nets it touches even after the extraction is
   read again, so a round can judge paths met that the routed result misses;
@@ -221,7 +224,7 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `clock-route`, `route`, `eco` | One flow stage each, rebuilt only when its inputs' content changes; `clock-route` routes the upper clock nets alone and fixes them, `eco` writes `final.odb` |
 | `make gds`, `make views` | The GDS and the hand-off views (netlists, abstract, SDC, SPEF, Liberty), see the integration notes |
-| `make signoff` | Everything from the checkout to GDS, then `signoff run signoff/wcu.toml` with every project check below beside it, and a summary table (2 h 58 min on 15 cores in run route-09) |
+| `make signoff` | Everything from the checkout to GDS, then `signoff run signoff/wcu.toml` with every project check below beside it, and a summary table (2 h 43 min on 15 cores in run route-10) |
 | `make check-floorplan`, `check-floorplan-final` | Holds the placed or the final design to the floorplan and scan targets |
 | `make layout-report` | Clock wirelength by layer and block shapes on reserved tracks and in the keep-out, from the final database |
 | `make clock-tree` | Skew, insertion delay and port-register spread of each clock at the slow, fast and typical corners |

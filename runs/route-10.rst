@@ -102,11 +102,25 @@ as the database holds them, does report it::
        bbox = (142.6180, 99.7020) - (142.6550, 99.7200) on Layer M2
 
 So the router's checker finds the short, but its iterations do not count it,
-and its pin access for ``_57763_`` keeps choosing that track. No fix is in the flow yet.
-Two ways are open: keep the clock-only route's pin access off the M2 tracks
-over other cells' pins, or hand the fixed shapes to the signal route as
-obstructions for pin access. Either means running again from the clock-only
-route.
+and its pin access for ``_57763_`` keeps choosing that track.
+
+A trial on this run's final database (eco-27, not part of the flow) put an M2
+to M5 obstruction over every shape of the upper nets below M6 (18,961
+shapes), took out the wire of ``net9195`` and routed again. The router still
+took the same access via, now against the obstruction, and ended its 64
+iterations on that one short::
+
+   violation type: Short
+       srcs: obstruction:  obstruction:  net:net9195
+       bbox = (142.5910, 99.7020) - (142.6280, 99.7200) on Layer M2
+
+The obstructions also made it move neighbouring wires for spacing (70
+violations after the first iteration). The access point is therefore not
+chosen with the wires or obstructions round the instance in view, and an
+obstruction at route time does not fix it. No fix is in the flow yet. The
+next attempt keeps the clock-only route's M2 off the pins of other cells
+inside its windows, so that every signal pin keeps its access tracks free.
+This means running again from the clock-only route.
 
 Figures against release 1.1 and route-09
 ----------------------------------------

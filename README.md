@@ -125,10 +125,10 @@ figures of run route-10 ([runs/route-10.rst](runs/route-10.rst)):
   then reaches that cell's pin on `net9195` with a via stack on the same M2
   track and reports 0 violations, and each ECO round that reroutes the net
   does the same, although the router's `check_drc` on the routed database
-  finds the short. No fix is in the flow yet. The clock-only route could
-  keep its M2 pin access off the tracks over other cells' pins, or the
-  signal route could take the fixed shapes as obstructions for pin access.
-  Either means running again from the clock-only route.
+  finds the short. Obstructions over the clock wires did not move the access
+  via in a reroute of the net (trial eco-27). No fix is in the flow yet. The
+  next attempt keeps the clock-only route's M2 off other cells' pins inside
+  its windows, and runs again from the clock-only route.
 
 The clock-layer miss of release 1.1 (18.96 um after four attempts with
 guides, runs route-03 to route-06) is closed in runs route-09 and route-10

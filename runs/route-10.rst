@@ -117,10 +117,15 @@ iterations on that one short::
 The obstructions also made it move neighbouring wires for spacing (70
 violations after the first iteration). The access point is therefore not
 chosen with the wires or obstructions round the instance in view, and an
-obstruction at route time does not fix it. No fix is in the flow yet. The
-next attempt keeps the clock-only route's M2 off the pins of other cells
-inside its windows, so that every signal pin keeps its access tracks free.
-This means running again from the clock-only route.
+obstruction at route time does not fix it. No fix is in the flow yet.
+
+A second probe counted where the upper nets' M2 and M3 pin access passes over
+an M1 pin shape of another net in this run's final database: 1,292 pin
+shapes, 439 of them under M2. Only the one above became a short, since most
+of those pins have their access point on another track. The next attempt
+keeps the clock-only route's M2 off the pins of other cells inside its
+windows, so that every signal pin keeps its access tracks free, and runs
+again from the clock-only route.
 
 Figures against release 1.1 and route-09
 ----------------------------------------

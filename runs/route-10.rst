@@ -127,6 +127,13 @@ keeps the clock-only route's M2 off the pins of other cells inside its
 windows, so that every signal pin keeps its access tracks free, and runs
 again from the clock-only route.
 
+A first try of that (route-10b, not committed) blocked M2 and M3 over every
+M1 pin shape of another net inside the first pass's windows, 36 nm wider on
+each side: 290,566 obstructions. The pass ran its iterations at 474, 100, 97,
+88 and 88 violations (231 and then 3 without them), grew to 45 GB and was
+stopped by the kernel's out-of-memory killer. A smaller set, such as only the
+pins under the M2 that the first clock route drew, is the next step.
+
 Figures against release 1.1 and route-09
 ----------------------------------------
 

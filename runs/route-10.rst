@@ -57,23 +57,23 @@ started again from the repaired database and routed clean::
    eco-26  no violations, so the routing is left as it is
 
 Every round kept the 275 fixed upper clock wires. The driver buffer for a
-net that repair cannot mend was not needed: ``wire16808`` came out of this
-run's second round within the limit.
+net that repair cannot mend was not used (0 nets in the first two rounds),
+and at sign-off no pin is over the slew limit (worst 0.2815 ns at SS).
 
 Sign-off
 --------
 
 ::
 
-   PASS  electrical   13 of 13 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  ir           2 of 2 items passed
-   FAIL  lvs          6 of 7 items passed
+   FAIL  lvs          6 of 7 items passed, 387 s
            fail shorts: 1 shorts: clock_tree_branch_236_net to net9195
-   FAIL  routing      4 of 6 items passed
+   PASS  grid         7 of 7 items passed, 461 s
+   PASS  electrical   13 of 13 items passed, 590 s
+   PASS  ir           2 of 2 items passed, 1086 s
+   FAIL  routing      4 of 6 items passed, 1370 s
            fail rules/Short/M2: 1 in build/signoff/wcu/routing/violations.txt: clock_tree_branch_236_net and net9195 at 142.601 99.711 um
            fail shorts: 1 shorts: clock_tree_branch_236_net to net9195 on M2 at 142.594 99.711 um
-   SIGNOFF FAIL wcu (not signed off): 27 passed; failed: routing, lvs
+   SIGNOFF FAIL wcu (not signed off): 27 passed; failed: routing, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The short is the one of route-09, at the same place, so the ECO's stalled
 route did not cause it. A probe of this run's databases found it first in the

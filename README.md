@@ -216,7 +216,8 @@ It runs the four-state reset simulation and its two failing cases, synthesis and
 flow through placement and a first global route, the floorplan check and its
 failing case, sign-off's early checks on the placed database, and
 `signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants`. A clean
-checkout took 17 minutes (992 s) on 15 cores at commit 3c38553.
+checkout took 17 minutes (1,040 s) on 15 cores at commit 9f8150b, with a flow
+run beside it.
 
 Other targets:
 

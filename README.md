@@ -126,9 +126,12 @@ figures of run route-10 ([runs/route-10.rst](runs/route-10.rst)):
   track and reports 0 violations, and each ECO round that reroutes the net
   does the same, although the router's `check_drc` on the routed database
   finds the short. Obstructions over the clock wires did not move the access
-  via in a reroute of the net (trial eco-27). No fix is in the flow yet. The
-  next attempt keeps the clock-only route's M2 off other cells' pins inside
-  its windows, and runs again from the clock-only route.
+  via in a reroute of the net (trial eco-27), and blocking M2 and M3 over
+  every other pin inside the clock-only route's windows (290,566
+  obstructions, trial route-10b) stalled at 88 violations and ran out of
+  memory. No fix is in the flow yet. The next attempt blocks only the pins
+  under the clock M2 of a first pass, and runs again from the clock-only
+  route.
 
 The clock-layer miss of release 1.1 (18.96 um after four attempts with
 guides, runs route-03 to route-06) is closed in runs route-09 and route-10

@@ -189,6 +189,18 @@ demand on those layers (27.3% and 3.2% of capacity, with no overflow). The
 signal route met that extra demand with 0 violations. Below M6 the figures
 are pin access, which the global router plans per gcell and not per track.
 
+Clean clone of the pending-list commit (route-11)
+-------------------------------------------------
+
+``make signoff`` on a fresh clone of 0625966, started at 22:38 beside
+route-10 and the trials above, took 2 h 49 min (10,138 s) on 15 cores. Its
+routed, ECO and final databases are byte for byte those of route-10. Its GDS
+has the same size, with 992 bytes that differ, the first in the library's
+time stamp. Sign-off gave the same verdict on the same short (``SIGNOFF FAIL
+wcu (not signed off): 27 passed; failed: routing, lvs``; ``signoff run``
+1,041 s), with setup +29.27 ps and hold +4.20 ps, and all 20 project checks
+passed.
+
 Project checks
 --------------
 

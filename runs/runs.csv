@@ -100,3 +100,4 @@ eco-26,2026-12-25,60838b7,ECO,0.0293,0,0.0043,0,0,11040,third round: no violatio
 signoff-11,2026-12-25,0625966,sign-off,0.0293,0,0.0042,0,1,11040,SIGNOFF FAIL on eco-26: 27 pass; the M2 short clock_tree_branch_236_net to net9195 of route-09 again (routing and lvs); electrical (worst slew 0.2815 ns) grid and ir (1.31%) pass; every project check passes; layout report 0.000 um
 eco-27,2026-12-25,c29f3ae,ECO,,,,0,1,,trial on the eco-26 database (not in the flow): M2 to M5 obstructions over all 18961 below-M6 shapes of the upper clock nets and net9195 rerouted; the router took the same access via against the obstruction and ended 64 iterations on that one M2 short (70 violations after the first iteration from spacing to the obstructions)
 route-10b,2026-12-25,ae8a578,clock route,,,,,88,,trial of the clock-only route on the route-10 global route with M2 and M3 blocked over every M1 pin shape of another net inside the pass-1 windows (290566 obstructions): 474 then 88 violations after four iterations (231 then 3 without them); the session grew to 45 GB and the kernel stopped it (out of memory); not committed
+route-11,2026-12-25,0625966,sign-off,0.0293,0,0.0042,0,1,11040,clean clone make signoff of 0625966 (2 h 49 min on 15 cores beside route-10 and trials): routed ECO and final databases byte for byte those of route-10; SIGNOFF FAIL 27 pass on the same M2 short (routing and lvs); all 20 project checks pass

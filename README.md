@@ -31,8 +31,8 @@ Since then the clock nets above the leaf level are routed alone, before the
 signal nets, with M1 to M5 blocked outside a window round each of their pins,
 and fixed (`make clock-route`, runs [route-08](runs/route-08.rst)). This
 closes the clock layers: the layout report finds 0.000 um of upper clock wire
-below M6 outside pin access (18.96 um in release 1.1). Two clean clones ran
-`make signoff` with it, and both failed sign-off on the same M2 short between
+below M6 outside pin access (18.96 um in release 1.1). Three clean clones ran
+`make signoff` with it, and all failed sign-off on the same M2 short between
 `clock_tree_branch_236_net` and `net9195` (routing and LVS):
 
 - route-09, commit 3c38553 ([runs/route-09.rst](runs/route-09.rst)), 2 h
@@ -41,7 +41,10 @@ below M6 outside pin access (18.96 um in release 1.1). Two clean clones ran
   OpenROAD session;
 - route-10, commit 60838b7 ([runs/route-10.rst](runs/route-10.rst)), 2 h
   43 min on 15 cores, with the ECO's route in sessions of its own, passed
-  every other sign-off check (27) and every project check.
+  every other sign-off check (27) and every project check;
+- route-11, commit 0625966 (the same record), 2 h 49 min on 15 cores beside
+  other runs, rebuilt the final database of route-10 byte for byte, with
+  the same verdicts.
 
 The short comes from the signal route. The clock-only route draws the clock
 net's M2 pin access over a neighbouring cell, the signal route reaches that

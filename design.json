@@ -60,6 +60,7 @@
       "+test=workload",
       "+test=order",
       "+test=ecc",
+      "+test=ring_error_head",
       "+test=ring_full",
       "+test=power_fail",
       "+test=power_fail_ring_error",

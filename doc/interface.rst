@@ -546,7 +546,8 @@ wide and wrap.
      - RO
      - 0
      - Corrected errors, one per bucket way corrected on any of the four paths
-       and one per ring word corrected at the head
+       and one per ring word corrected when a probe or the dump walk takes it
+       from the head
    * - 0x1C
      - UNCORRECTABLE
      - RO

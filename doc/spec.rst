@@ -458,7 +458,9 @@ whose weight is even, so the decoder keeps reporting it as uncorrectable however
 often the bucket is rewritten. The ring's 7-bit code could not do this, since an all-ones syndrome
 there has odd weight, but ring words are never rewritten.
 
-Ring words are decoded once at the head. A corrected word is used, an
+Ring words are decoded once, by the read-ahead, and each carries its error
+flags to the head. A word's error is counted, and STATUS[4] set, when a probe
+or the dump walk pops it, not when it is fetched. A corrected word is used, an
 uncorrectable one is handled as described under the retire probe.
 
 Error injection, armed from the INJECT register, flips one or two low bits of

@@ -274,22 +274,12 @@ module wcu_ring #(
   assign single_error = (syndrome != 7'd0) & ((bit_error != 32'd0) | check_error);
   assign double_error = (syndrome != 7'd0) & ~single_error;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      corrected <= 1'b0;
-      uncorrectable <= 1'b0;
-    end else begin
-      corrected <= raw_valid & single_error;
-      uncorrectable <= raw_valid & double_error;
-    end
-  end
-
   // Read-ahead queue
-  logic [32:0] ahead_entry [AHEAD_DEPTH];
+  logic [33:0] ahead_entry [AHEAD_DEPTH];
   logic [2:0]  ahead_write;
   logic [2:0]  ahead_read;
   logic [3:0]  ahead_count;
-  logic [32:0] ahead_head;
+  logic [33:0] ahead_head;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -309,7 +299,7 @@ module wcu_ring #(
 
   for (genvar i = 0; i < AHEAD_DEPTH; i++) begin : g_ahead
     logic        entry_clk;
-    logic [32:0] stored;
+    logic [33:0] stored;
 
     wcu_clock_gate u_gate (
       .clk       (clk),
@@ -319,7 +309,7 @@ module wcu_ring #(
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= {double_error, fixed};
+      stored <= {single_error, double_error, fixed};
     end
 
     assign ahead_entry[i] = stored;
@@ -332,6 +322,19 @@ module wcu_ring #(
   assign head_row = ahead_head[30:23];
   assign head_bank = ahead_head[22:20] & BANK_MASK;
   assign head_slot = ahead_head[19:0];
+
+  // Error events
+  // A word is counted when the probe or the dump walk pops it, not when the
+  // read-ahead decodes it, so STATUS[4] and the counters follow the head.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      corrected <= 1'b0;
+      uncorrectable <= 1'b0;
+    end else begin
+      corrected <= head_pop & ahead_head[33];
+      uncorrectable <= head_pop & ahead_head[32];
+    end
+  end
 
   assign append_idle = ~append_valid & ~write_valid & (macro_write == 2'b00);
 

@@ -1696,6 +1696,70 @@ module wcu_tb #(
     check_counters("after the error cases");
   endtask
 
+  // Ring word errors are counted when the word leaves the head, not when the read-ahead decodes it
+  task automatic test_ring_error_head();
+    bit [31:0] value;
+    int mark;
+
+    // Uncorrectable word three entries behind the head
+    write_register(REG_CONTROL, 32'd0);
+    for (int i = 0; i < 3; i++) expect_commit(fresh_page(), new_slot(), CM_INSERTED);
+    expect_register(REG_RING_COUNT, 32'h1FFF, 3, "three ring entries");
+    write_register(REG_INJECT, 32'h12);
+    model.ring_inject(2);
+    expect_commit(fresh_page(), new_slot(), CM_INSERTED);
+    cycles(60);
+    expect_register(REG_STATUS, 32'h3F, 32'h01, "bad ring word not yet at a probe");
+    expect_register(REG_UNCORRECTABLE, 32'hFFFF_FFFF, 0, "bad ring word not yet at a probe");
+    write_register(REG_STATUS, 32'h10);
+    mark = descriptor_log.size();
+    write_register(REG_THRESHOLD, 32'd0);
+    write_register(REG_CONTROL, 32'd1);
+    quiesce();
+    if (descriptors_of(FD_FLUSH, mark) != 3) fail("three FLUSH descriptors expected ahead of the bad ring word");
+    if (descriptors_of(FD_ERROR, mark) != 1) fail("one ERROR descriptor expected for the bad ring word");
+    expect_register(REG_STATUS, 32'h3F, 32'h31, "bad ring word taken by a probe");
+    expect_register(REG_UNCORRECTABLE, 32'hFFFF_FFFF, 1, "bad ring word taken by a probe");
+    expect_register(REG_RING_COUNT, 32'h1FFF, 0, "ring empty after the probes");
+    write_register(REG_STATUS, 32'h30);
+
+    // Corrected word waits in the read-ahead
+    configure(0, 13'h1FFF);
+    expect_commit(fresh_page(), new_slot(), CM_INSERTED);
+    write_register(REG_INJECT, 32'h11);
+    model.ring_inject(1);
+    expect_commit(fresh_page(), new_slot(), CM_INSERTED);
+    expect_commit(fresh_page(), new_slot(), CM_INSERTED);
+    cycles(60);
+    expect_register(REG_CORRECTED, 32'hFFFF_FFFF, 0, "corrected ring word not yet at a probe");
+    configure(1, 0);
+    quiesce();
+    expect_register(REG_CORRECTED, 32'hFFFF_FFFF, 1, "corrected ring word taken by a probe");
+    expect_register(REG_STATUS, 32'h3F, 32'h01, "corrected ring word sets no status bit");
+
+    // Two bad words in the read-ahead, STATUS[4] cleared between their probes
+    configure(0, 13'h1FFF);
+    for (int i = 0; i < 2; i++) begin
+      write_register(REG_INJECT, 32'h12);
+      model.ring_inject(2);
+      expect_commit(fresh_page(), new_slot(), CM_INSERTED);
+    end
+    cycles(60);
+    expect_register(REG_UNCORRECTABLE, 32'hFFFF_FFFF, 1, "two bad ring words waiting");
+    configure(1, 2);
+    quiesce();
+    expect_register(REG_RING_COUNT, 32'h1FFF, 1, "probe stopped below the threshold");
+    expect_register(REG_STATUS, 32'h3F, 32'h31, "first bad ring word taken");
+    expect_register(REG_UNCORRECTABLE, 32'hFFFF_FFFF, 2, "first bad ring word taken");
+    write_register(REG_STATUS, 32'h30);
+    expect_register(REG_STATUS, 32'h3F, 32'h01, "status cleared between the bad words");
+    configure(1, 0);
+    quiesce();
+    expect_register(REG_STATUS, 32'h3F, 32'h31, "second bad ring word taken");
+    expect_register(REG_UNCORRECTABLE, 32'hFFFF_FFFF, 3, "second bad ring word taken");
+    write_register(REG_STATUS, 32'h30);
+  endtask
+
   task automatic test_ring_full();
     bit [31:0] pages [$];
     bit [31:0] page;
@@ -2366,6 +2430,7 @@ module wcu_tb #(
       "workload": test_workload();
       "order": test_order();
       "ecc": test_ecc();
+      "ring_error_head": test_ring_error_head();
       "ring_full": test_ring_full();
       "power_fail": test_power_fail();
       "power_fail_ring_error": test_power_fail_ring_error();

@@ -82,5 +82,5 @@ early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/wcu.toml --early $< --out $(BUILD_DIR)/signoff/early
 
 # Landing checks
-ci: reset-x reset-x-bad reset-x-sram-bad check-floorplan check-floorplan-bad early
+ci: signoff-summary-bad reset-x reset-x-bad reset-x-sram-bad check-floorplan check-floorplan-bad early
 	signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci

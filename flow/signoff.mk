@@ -1,6 +1,6 @@
 # Sign-off of the final layout: the signoff run and the project's own checks
 
-.PHONY: signoff clock-tree clock-tree-bad clock-tree-preroute clock-route-tracks clock-wires clock-wires-bad vt-mix vt-mix-bad \
+.PHONY: signoff signoff-summary-bad clock-tree clock-tree-bad clock-tree-preroute clock-route-tracks clock-wires clock-wires-bad vt-mix vt-mix-bad \
   check-floorplan-final check-floorplan-final-bad scan-shift-final scan-shift-final-bad
 
 SIGNOFF     ?= signoff
@@ -125,8 +125,8 @@ vt-mix-bad: $(FINAL_ODB)
 	@echo "vt-mix failed on the SLVT share, as it must"
 
 # Sign-off
-# signoff exits 0 for SIGNOFF OPEN, where every failure is on the pending
-# list. The project checks run beside it in five groups, each group's checks
+# signoff exits 0 for SIGNOFF OPEN and PARTIAL, so the summary reads the
+# verdict line and passes only SIGNOFF PASS. The project checks run beside it in five groups, each group's checks
 # one after another in a make of its own, so that one failure does not stop
 # the others. Each OpenROAD run of a group has a fixed thread count
 # (group:threads:checks). Checks that share a work folder are in one group.
@@ -163,16 +163,17 @@ signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
 	wait; \
 	echo "signoff run and project checks: $$(( $$(date +%s) - started )) s on $$(nproc) cores"; \
 	cat $(OWN_LOG_DIR)/signoff_run.log
-	@status=0; \
-	echo; printf '%-28s %s\n' check result; \
-	run_status=$$(cat $(OWN_LOG_DIR)/signoff_run.status 2>/dev/null || echo none); \
-	verdict=$$(grep '^SIGNOFF ' $(OWN_LOG_DIR)/signoff_run.log 2>/dev/null | tail -n 1); \
-	if [ "$$run_status" = 0 ] && [ -n "$$verdict" ]; then result=PASS; else result=FAIL; status=1; fi; \
-	printf '%-28s %s\n' "signoff run" "$$result (exit $$run_status)"; \
-	for check in $(OWN_CHECKS); do \
-	  result=$$(awk -v check=$$check '$$1 == check {print $$2}' $(OWN_LOG_DIR)/results.txt 2>/dev/null); \
-	  [ "$$result" = PASS ] || status=1; \
-	  printf '%-28s %s\n' $$check "$${result:-FAIL (not run)}"; \
-	done; \
-	echo "$${verdict:-signoff run gave no verdict}"; \
-	exit $$status
+	@scripts/signoff_summary.sh $(OWN_LOG_DIR) $(OWN_CHECKS)
+
+# An OPEN verdict with exit status 0 and every project check passing must
+# fail the summary, on the signoff run row.
+signoff-summary-bad:
+	@mkdir -p build/signoff_summary_bad
+	@cp tests/cases/signoff_open.log build/signoff_summary_bad/signoff_run.log
+	@echo 0 > build/signoff_summary_bad/signoff_run.status
+	@echo "reset-x PASS 1" > build/signoff_summary_bad/results.txt
+	@if scripts/signoff_summary.sh build/signoff_summary_bad reset-x > build/signoff_summary_bad/summary.log 2>&1; then \
+	  cat build/signoff_summary_bad/summary.log; echo "the summary passed SIGNOFF OPEN"; exit 1; \
+	fi
+	@grep "^signoff run  *OPEN (exit 0)" build/signoff_summary_bad/summary.log
+	@echo "the summary failed on SIGNOFF OPEN, as it must"

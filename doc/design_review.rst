@@ -10,7 +10,7 @@ finding is serious when it loses or corrupts data, breaks the order of reads
 and dump, hangs the block or misses a target, and lesser otherwise.
 
 The last column names what fails without the fix. Testbench runs are given by
-their ``+test`` argument, the models are described in ``doc/models.rst``, and
+their ``+test`` argument, the models are described in Ordering protocol models, and
 flow runs are recorded in ``runs/``.
 
 .. list-table::
@@ -144,7 +144,7 @@ flow runs are recorded in ``runs/``.
      - Reusing a slot at one location makes an old ring entry appear live, so a
        page may be flushed ahead of its turn or dumped twice.
      - Lesser
-     - Both outcomes are specified in ``doc/interface.rst``, and neither loses a
+     - Both outcomes are specified in the interface (Order), and neither loses a
        page.
      - Message model (no live page missing from the dump), ``test=order``
        (slot reused by one page, flushed once and dumped twice)
@@ -174,7 +174,7 @@ flow runs are recorded in ``runs/``.
      - To run one probe per cycle, the descriptor FIFO needs depth for the probe
        latency plus the ``fd_ready`` round trip.
      - Lesser
-     - The depth rule is in ``doc/spec.rst``.
+     - The depth rule is in the specification (Ring and descriptor FIFO).
      - ``test=workload``, ``test=ring_full`` (descriptor FIFO full while
        ``fd_ready`` is low)
    * - DR-20
@@ -277,7 +277,7 @@ Raised and not changed
    * - The cell limit of 100,000 allows a netlist three times the plan.
      - The limit only catches a synthesis that runs away, since the settings
        alone can shift the count by half. The project's own count holds the size
-       to about 50,000 instances against ``doc/spec.rst``.
+       to about 50,000 instances against the specification (Planned size).
    * - The limits set no goal on clock skew or insertion.
      - The command's figures cover the registers of one level and leave the
        macro clock pins out. A project script checks skew and insertion for each
@@ -293,5 +293,5 @@ Raised and not changed
    * - Alignment of ``clk_reg`` at the boundary, given its 420 ps insertion
        target.
      - Dividing ``clk`` and aligning the edges at the pins is the job of the
-       chip's clock generator, as ``doc/integration.rst`` says. 420 ps remains
+       chip's clock generator, as the integration notes (Clocks) say. 420 ps remains
        an upper bound, and the register tree is balanced to the core tree.

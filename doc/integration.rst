@@ -6,7 +6,7 @@ Washita-WCU integration notes
 controller, answers the host read and commit ports of the front end, and passes
 pages to the flash back end for flushing and for the power-loss dump. These
 notes give what the chip must provide and what it receives. The port behaviour
-itself is in ``doc/interface.rst``.
+itself is in the Washita-WCU interface.
 
 
 Clocks

@@ -4,7 +4,7 @@ Washita-WCU interface
 
 This is what the front end, the flash back end and software see of ``wcu``. It
 is written so that the testbench can check each response, descriptor and
-register value from it. The internal design is in ``doc/spec.rst``.
+register value from it. The internal design is in the Washita-WCU specification.
 
 The front end commits pages and looks them up on three ports. The back end
 receives FLUSH descriptors in commit order, programs the pages and reports each
@@ -262,6 +262,12 @@ accepted the completion of that FLUSH. A completion cannot tell two flushes of
 one page with the same slot apart, so one sent after the slot was reused could
 empty the newer copy.
 
+The old slot that REPLACED returns may already be named by a queued FLUSH that
+the front end cannot see (see the commit and retire probe case under Order).
+It is free after the completion of a FLUSH (A, old slot), or once the back end
+has taken a FLUSH or DUMP of a later commit of A with no FLUSH (A, old slot)
+before it.
+
 
 Order
 =====
@@ -277,9 +283,10 @@ ports the testbench can rely on this rule:
   on either port, sees at least the updates that read saw.
 
 A retire probe changes no read result, since a FLUSHING page still hits. A
-completion has no response, so it takes effect at some point after its
-acceptance that the ports do not show. Once a read has seen it, later reads
-see it too, until the page is committed again.
+completion has no response, and every accepted completion is applied. With no
+other request for its bank, a read accepted two cycles after the completion
+sees it, while one accepted the cycle after may still hit. Once a read has seen
+it, later reads see it too, until the page is committed again.
 
 Where requests meet
 -------------------
@@ -300,7 +307,8 @@ Where requests meet
    * - Read and commit of A accepted in the same cycle
      - Order free. The read returns the old or the new value.
    * - Consecutive commits to one bucket
-     - The second sees the first. A then A again gives INSERTED then REPLACED
+     - The second sees the first. A page may have more than one commit
+       outstanding, and they take effect in acceptance order. A then A again gives INSERTED then REPLACED
        with the first slot as old_slot. A then B into a bucket with one free way
        gives INSERTED then FULL. Both append in commit order.
    * - Commit of A and a retire probe of A's ring entry
@@ -378,7 +386,8 @@ on assertion and on release.
    * - ``rst_reg_n`` falls
      - Within three ``clk_reg`` edges the register block is in reset and its
        AXI ready and valid outputs are low. An access in progress is dropped
-       with no response. CONTROL and THRESHOLD return to their reset values and
+       with no response. A write whose strobe already reached the core
+       (INJECT, the STATUS clear) has taken effect whole or not at all. CONTROL and THRESHOLD return to their reset values and
        the core runs on with those. The core ports, counters, sticky bits and
        injection arm are not affected.
    * - ``rst_reg_n`` rises
@@ -424,7 +433,7 @@ Power fail
 ==========
 
 ``pwr_fail`` is latched after its synchronizer. The power-loss sequence is
-described in ``doc/spec.rst``. Consider a read answered after the response of
+described in the specification (Power-loss sequence). Consider a read answered after the response of
 the last commit accepted before the freeze. If it returns a hit with slot s for
 page A, then either the dump carries DUMP (A, s) or FLUSH (A, s) was offered
 before the first DUMP. Every DUMP (A, s) names a page that such a read finds
@@ -596,12 +605,17 @@ A write of INJECT arms the injection. For target 0 the next bucket update
 leaving on the write bus has bit 0 of way 0's entry flipped, and bit 1 as well
 when two bits are armed. Those are ``lpn[0]`` and ``lpn[1]`` of way 0. For
 target 1 the next ring append has bit 0 of its word flipped (``slot[0]``), and
-bit 1 (``slot[1]``) as well when two bits are armed. The arm is then spent. When
+bit 1 (``slot[1]``) as well when two bits are armed. The arm is then spent.
+The bank sweep after a core reset takes no injection. An arm written during
+the sweep, while AXI is already open, waits for the first bucket update or ring
+append. When
 a commit update and a retire update leave on the same cycle, which one takes the
 error is left to the design, so a test that needs a known target stops
 retirement first.
 
 One flipped bit is corrected on each later decode of that word and counted
-each time. Two flipped bits make the way or the ring word uncorrectable. A read
+each time. Each of the four paths counts the ways that it decodes from the SRAM
+or the write buffer, also when the window then gives it a newer bucket, and
+STATUS[3] follows the same decodes. Two flipped bits make the way or the ring word uncorrectable. A read
 that takes its bucket from the window within four cycles of the update sees the
 value without the injected error, and that error is not counted for it.

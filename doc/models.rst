@@ -66,6 +66,8 @@ no VALID way, queued commit, retry, undelivered FLUSH or FLUSH without an
 accepted completion refers to it. This lets the front end reuse a slot at the
 same location, which gives the early flush and the double dump of DR-14 in the
 design review. Each page has at most one commit outstanding, a retry included.
+This is a limit of the model's front end, not of the block, which takes several
+commits of one page in acceptance order.
 The back end takes descriptors when it likes and completes flushes in any
 order. One ring word can turn uncorrectable at any time, and a power loss can
 come at any time.
@@ -323,7 +325,6 @@ free entries beyond the reservations, and one more for each further register
 on that path. The RTL's margin of 16 covers this.
 
 While writing the models we also fixed these points, which the testbench
-follows: the slot reuse rule and the one outstanding commit per page given
-above, completions in any order, a FULL run that also counts an append still
+follows: the slot reuse rule given above, completions in any order, a FULL run that also counts an append still
 buffered, a probe that pops the ring head when it is issued, and completions
 that take a credit like any retire request.

@@ -12,9 +12,9 @@ what a read returns has to match what the dump writes.
 
 We build it as one flat level, ``wcu``, on ASAP7 at 800 MHz, with about 50,000
 standard-cell instances and ten SRAM macros. The ports, the registers and the
-outcomes that the testbench checks are specified in ``doc/interface.rst``. The
-chip owner's notes are in ``doc/integration.rst``, and the review of the plan is
-in ``doc/design_review.rst``.
+outcomes that the testbench checks are specified in the Washita-WCU interface.
+The chip owner's notes are in the integration notes, and the review of the plan
+is in the design review.
 
 
 Units
@@ -149,7 +149,7 @@ Bits      Field     Meaning
 [38:32]   check     SEC-DED (39,32) check bits over [31:0]
 ========  ========  =====================================================
 
-The hash from LPN to bank and row is defined in ``doc/interface.rst``, since
+The hash from LPN to bank and row is defined in the interface (Hash), since
 the testbench needs it. It puts consecutive LPNs in consecutive banks, so a
 sequential stream spreads over all of them.
 
@@ -253,7 +253,7 @@ same bucket therefore still sees the commit's result (DR-1). The decision of gra
 *g*\+4, one cycle before the decision of grant *g*, so the compare, the select
 and the new-bucket logic form a loop of one cycle. The ECC encode is kept out of
 that loop and runs between edges 6 and 7. The pipeline model checks the window
-depth for these stage numbers (``doc/models.rst``).
+depth for these stage numbers (Ordering protocol models, Pipeline model).
 
 
 Commits and the ring
@@ -261,7 +261,7 @@ Commits and the ring
 
 A commit of (lpn, slot) finds its bucket and decides at edge 6. The outcomes
 (INSERTED, REPLACED, FULL and ERROR) and their order of precedence are given in
-``doc/interface.rst``. For INSERTED and REPLACED the commit unit writes (slot, bank,
+the interface (Outcomes). For INSERTED and REPLACED the commit unit writes (slot, bank,
 row, way) at the tail of the ring, and the flush and the dump follow the ring.
 
 Each accepted commit reserves one ring entry at acceptance. The decision turns
@@ -297,8 +297,9 @@ ring is not empty and any of these holds:
 It starts a probe only while the descriptor FIFO has room for all probes in
 flight. A probe pops the head and reads the bucket at (bank, row).
 
-* The ring word is uncorrectable. An ERROR descriptor goes out, the sticky ring
-  error bit and the sweep flag are set, and the head advances (DR-25).
+* The ring word is uncorrectable. It is not sent to a bank and takes no grant
+  (GRANTS). An ERROR descriptor goes out, the sticky ring error bit and the
+  sweep flag are set, and the head advances (DR-25).
 * The way at the entry is uncorrectable. An ERROR descriptor carrying the ring
   slot goes out, the sticky bucket error bit is set, the head advances and
   nothing is written (DR-7).
@@ -351,7 +352,7 @@ The mask is registered from the queue contents. A completion accepted at edge
 *t* therefore blocks commit grants to its bank from edge *t*\+2, the earliest
 grant of a commit accepted after it, up to and including the edge after its own
 grant. Commits accepted earlier may be held too, which is harmless. The hold
-relies on the front end's slot reuse rule in ``doc/interface.rst``.
+relies on the front end's slot reuse rule in the interface (Descriptors).
 
 
 Power-loss sequence
@@ -366,13 +367,15 @@ in five steps.
    run to their end.
 2. Drain. Window records expire, the write buffers empty with priority over
    reads, and so does the ring append buffer (DR-15).
-3. Walk. The ring is read from head to tail and each entry is probed without an
-   update. A live entry gives DUMP (lpn, slot). Entries that are stale or
+3. Walk. The ring is read from head to tail and each entry is popped and probed
+   without an update, so RING_COUNT reads 0 after DUMP_END. A live entry gives DUMP (lpn, slot). Entries that are stale or
    FLUSHING give nothing, and uncorrectable ones give ERROR as in a retire
    probe. FLUSH descriptors queued before the freeze leave ahead of the first
    DUMP, since there is one FIFO.
 4. Sweep. When the sweep flag is set, by a bad ring word before or during the
-   dump, both ways of all buckets are read. Each VALID way gives DUMP (lpn,
+   dump, every bucket is read once for each way, which takes two grants per
+   bucket. Each read counts the errors of both ways, so an uncorrectable way
+   is counted twice. Each VALID way gives DUMP (lpn,
    slot), so a page whose ring word was lost is still dumped. An uncorrectable
    way gives ERROR, and FLUSHING ways are skipped because their FLUSH has left.
 5. End. DUMP_END goes out, after which the sequencer remains done until the
@@ -384,7 +387,7 @@ commits accepted before the power loss still decide, so a read answered before
 the last of their responses may return a slot that one of them then replaces.
 The read is ordered before that commit, and the dump carries only the newer
 slot. Only reads answered after the last commit response have to agree with the
-dump, as ``doc/interface.rst`` states. A core reset during the dump ends it with
+dump, as the interface (Power fail) states. A core reset during the dump ends it with
 no DUMP_END.
 
 
@@ -974,7 +977,17 @@ Write-buffer entries      8 banks     4 banks
 6 (built)                 3.23        2.41
 ========================  ==========  ==========
 
-The testbench measures the figure from the GRANTS counter in its workload run.
+The testbench measures the figure from the GRANTS counter in its workload run
+(``+test=workload``), which is the sustained workload of the target. Both read
+ports and the commit port offer a new request in every cycle, each for a page
+drawn at random from a pool of 2,500 pages and each commit with a fresh slot.
+CONTROL is 1 and THRESHOLD 2048. ``fd_ready`` is high in a random 90% of
+cycles, and the back end completes each FLUSH 2 to 8 cycles after taking it.
+After 3,000 cycles the window runs between the answers of two GRANTS reads
+issued 5,000 cycles apart (5,008 cycles in the run). In that window of the
+workload run with eight banks, 39.9% of 8,138 reads hit and the commits gave
+1,909 INSERTED, 1,340 REPLACED and 191 FULL. With four banks, 14.6% of 6,007
+reads hit and the commits gave 1,431 INSERTED, 260 REPLACED and 75 FULL.
 The hold of commits behind waiting completions (see flush completion) lowered
 it from 3.163 to 3.136 with eight banks and from 2.178 to 2.148 with four.
 
@@ -1022,7 +1035,7 @@ advances one clock at a time through the stage table above, holding the table,
 buffers, credits, window and ring, with no stall or bypass beyond those
 described here. Together they check ownership, data, order and
 freedom from deadlock. What each leaves out, what had to be decided while
-writing them and the counterexamples they gave are in ``doc/models.rst``, and
+writing them and the counterexamples they gave are in Ordering protocol models, and
 each counterexample becomes a directed case of the testbench.
 
 Findings
@@ -1036,7 +1049,7 @@ The model runs changed this document in these places:
   it is granted (flush completion). Completions ahead of probes alone failed,
   because of a probe already in flight.
 * The front end may reuse a slot only after the block has accepted the
-  completion of its FLUSH (``doc/interface.rst``).
+  completion of its FLUSH (interface, Descriptors).
 * A read answered during the freeze, before the last commit response, may
   return a slot that a commit accepted before the power loss later replaces.
   Only reads after that response must agree with the dump (power-loss

@@ -212,13 +212,49 @@ proc block_outside {windows} {
   return $blockages
 }
 
+# Nets of a later pass
+# From the second pass on, a net whose windows come within 2 um of those of
+# a net already taken in this pass waits for the next one. Two such nets
+# routed together dropped through each other's windows in every pass (run
+# route-12).
+proc windows_near {windows others gap} {
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    foreach other $others {
+      lassign $other u0 v0 u1 v1
+      if {max($u0 - $x1, $x0 - $u1) < $gap && max($v0 - $y1, $y0 - $v1) < $gap} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set waiting {}
+if {$pass > 1} {
+  set gap [expr {round(2.0 * $dbu)}]
+  set taken {}
+  set chosen {}
+  foreach net $nets {
+    set windows [pin_windows $net]
+    if {[windows_near $windows $taken $gap]} {
+      lappend waiting $net
+    } else {
+      lappend chosen $net
+      lappend taken {*}$windows
+    }
+  }
+  set nets $chosen
+  puts "clock route $pass: [llength $waiting] nets near another one wait for the next pass"
+}
+
 # Other nets
 # Every other net is set aside as special for this route, and its guides are
 # saved and taken off, because the router reads the guides of special nets
-# too and stops on them (DRT-0218).
+# too and stops on them (DRT-0218). The waiting upper nets are set aside too.
 set held {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $net in $upper} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || ($net in $upper && $net ni $waiting)} {
     continue
   }
   set guides {}
@@ -242,7 +278,7 @@ foreach net $nets {
 }
 set blockages [block_outside $windows]
 puts "clock route $pass: [llength $nets] nets, [llength $windows] pin windows, [llength $blockages] blockages on M1 to M5"
-set kept [lmap net $upper {expr {$net in $nets ? [continue] : $net}}]
+set kept [lmap net $upper {expr {$net in $nets || $net in $waiting ? [continue] : $net}}]
 set drawn [lmap net $kept {wire_summary $net}]
 
 detailed_route -output_drc $reports/clock_route_drc_$pass.rpt -verbose 1
@@ -281,7 +317,7 @@ foreach {net guides} $held {
 puts "guides restored: $restored"
 
 # Record
-if {[llength $again] == 0} {
+if {[llength $again] == 0 && [llength $waiting] == 0} {
   set file [open $reports/clock_route_wires.rpt w]
   puts $file "# wires of the clock nets above the leaf level after the clock-only route"
   foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $upper] {
@@ -290,7 +326,7 @@ if {[llength $again] == 0} {
   close $file
   puts "clock route $pass: every upper net drawn"
 } else {
-  puts "clock route $pass: [llength $again] nets left for the next pass"
+  puts "clock route $pass: [expr {[llength $again] + [llength $waiting]}] nets left for the next pass"
 }
 
 write_db $::env(CLOCK_ROUTE_OUTPUT)

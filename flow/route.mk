@@ -38,7 +38,7 @@ $(BUILD_DIR)/clock_route.sha: $(BUILD_DIR)/groute.odb FORCE
 # Each pass is a session of its own, because a second detailed route in one
 # session works on the router's own copy of the design from the first, wires
 # removed since included. A pass routes the upper nets that have no wire yet.
-CLOCK_ROUTE_PASSES := 1 2 3 4
+CLOCK_ROUTE_PASSES := 1 2 3 4 5 6 7 8
 
 $(BUILD_DIR)/clock_route.odb: $(BUILD_DIR)/clock_route.sha
 	@rm -f $(BUILD_DIR)/clock_route.log $(BUILD_DIR)/clock_route_pass*.odb

@@ -93,7 +93,10 @@ puts "ports without a buffer: [llength $unbuffered]"
 # new and resized cells move in legalization.
 set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts "slew, capacitance and fanout violations: $violators"
-if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
+source [file join [file dirname [info script]] access_shorts.tcl]
+set shorts [clock_wire_shorts $fixed_nets $reports/access_shorts.rpt]
+puts "shorts between fixed clock wires and other nets: [llength $shorts]"
+if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0 || [llength $shorts] > 0} {
   unset_case_analysis [get_ports scan_en]
   remove_fillers
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
@@ -276,7 +279,11 @@ if {$setup < 0 || $hold < 0 || $violators || [llength $unbuffered] > 0} {
     }
   }
   puts "resized cells free to move: $resized"
+  set moved [move_off_clock_wires $shorts]
   detailed_placement
+  foreach cell $moved {
+    puts "access shorts: [$cell getName] legalized at [lmap value [$cell getLocation] {expr {$value / double($dbu)}}] um"
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED

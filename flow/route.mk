@@ -76,7 +76,7 @@ ECO_ROUTE_ATTEMPTS := 1 2 3 4
 
 define eco_round
 $(BUILD_DIR)/eco$(1).sha: $(2) FORCE
-	$$(call content_hash,$$@,$$< flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/net_names.tcl flow/clock_wires.tcl constraints/wcu_func.sdc,$$(LIBRARY_SETTINGS) $$(PLACE_SETTINGS))
+	$$(call content_hash,$$@,$$< flow/extract.tcl flow/eco.tcl flow/access_shorts.tcl flow/eco_route.tcl flow/net_names.tcl flow/clock_wires.tcl constraints/wcu_func.sdc,$$(LIBRARY_SETTINGS) $$(PLACE_SETTINGS))
 
 $(3): $(BUILD_DIR)/eco$(1).sha
 	@rm -f $$@ $(BUILD_DIR)/eco$(1)_repaired.odb $(BUILD_DIR)/eco$(1)_clear.txt $(BUILD_DIR)/eco$(1)_route.log

@@ -1,6 +1,6 @@
 # Sign-off of the final layout: the signoff run and the project's own checks
 
-.PHONY: signoff signoff-summary-bad clock-tree clock-tree-bad clock-tree-preroute clock-route-tracks clock-wires clock-wires-bad vt-mix vt-mix-bad \
+.PHONY: signoff signoff-summary-bad clock-pairs clock-tree clock-tree-bad clock-tree-preroute clock-route-tracks clock-wires clock-wires-bad vt-mix vt-mix-bad \
   check-floorplan-final check-floorplan-final-bad scan-shift-final scan-shift-final-bad
 
 SIGNOFF     ?= signoff
@@ -74,6 +74,19 @@ clock-route-tracks: $(BUILD_DIR)/clock_route.odb $(BUILD_DIR)/groute.odb
 	CLOCK_ROUTE_ODB=$(BUILD_DIR)/clock_route.odb GROUTE_ODB=$(BUILD_DIR)/groute.odb \
 	  $(OPENROAD_RUN) scripts/clock_route_tracks.tcl 2>&1 | tee $(BUILD_DIR)/reports/clock_route_tracks.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# Worst setup and hold slack from clk to clk_reg and back at each corner, on
+# the hand-off SPEF, a report without a verdict for the integration notes
+clock-pairs: $(FINAL_ODB) $(VIEWS_DIR)/wcu_SS.spef $(VIEWS_DIR)/wcu_TT.spef $(VIEWS_DIR)/wcu_FF.spef
+	@mkdir -p $(BUILD_DIR)/reports
+	@status=0; \
+	for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%%:*}; view=$${pair#*:}; \
+	  PAIR_CORNER=$$corner PAIR_SPEF=$(VIEWS_DIR)/wcu_$$view.spef FINAL_ODB=$(FINAL_ODB) FUNC_SDC=constraints/wcu_func.sdc \
+	    $(OPENROAD_RUN) scripts/clock_pair_slack.tcl 2>&1 | tee $(BUILD_DIR)/reports/clock_pairs_$$corner.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # A port register of rd0_ clocked late through delay cells must fail the
 # check, on that interface and register. One corner is enough to show it.

@@ -23,20 +23,42 @@ Clock         Period     Requirement
 ============  =========  ============================================================
 
 The block times every path between the two clocks as synchronous, with
-``clk_reg`` a generated clock of ``clk``. Any offset between their rising edges
-at the pins reaches those paths as skew, so the chip must deliver both with the
-same phase. The offset that the chip may allow is bounded by the block's setup
-and hold slack on the paths between the two clocks, which the README gives
-with the release figures. Inside the block the register tree is balanced to
-the core tree at its port. The specification's insertion targets are 350 ps on
-``clk`` and 420 ps on ``clk_reg``, and the README states whether they are met.
-The chip balances its own tree to the block's mean clock arrival, which the
-Liberty views carry. On the release 1.1 layout (run eco-18) the port
-registers arrive on average 251.7 ps after the ``clk`` pin and 264.2 ps after
-the ``clk_reg`` pin at SS, as sign-off counts them (200.5 ps and 196.2 ps at
-TT, 173.4 ps and 159.5 ps at FF). The
-``clk`` tree has 72.3 ps of skew and 304.9 ps of insertion at SS, and the
-``clk_reg`` tree 287.6 ps of insertion.
+``clk_reg`` a generated clock of ``clk`` and no offset between them. The chip
+balances its ``clk`` tree to the block's ``clk`` arrival, which the Liberty
+views carry, and delivers ``clk_reg`` in phase with ``clk`` at the pins, not
+balanced to the block's own ``clk_reg`` arrival. Inside the block the register
+tree is balanced to the core tree. The rising edges of the two pins must be
+aligned within the offsets below, which the hand-off views cannot show,
+because they hide the paths between the two clocks.
+
+An offset at the pins moves one check of these paths against the other. With
+``clk_reg`` early, the hold check from ``clk_reg`` to ``clk`` and the setup
+check from ``clk`` to ``clk_reg`` lose it. With ``clk_reg`` late, the hold
+check from ``clk`` to ``clk_reg`` and the setup check back lose it. The worst
+slack of the register-to-register paths between the clocks on the run route-12
+database (``make clock-pairs``, signed-off constraints with their uncertainty
+and derates) is:
+
+=======  ==============================  ==============================
+Corner   ``clk`` to ``clk_reg`` (ps)     ``clk_reg`` to ``clk`` (ps)
+         setup / hold                    setup / hold
+=======  ==============================  ==============================
+SS       690.9 / 60.9                    259.9 / 115.5
+TT       825.1 / 51.1                    528.0 / 61.0
+FF       892.0 / 44.8                    680.8 / 28.3
+=======  ==============================  ==============================
+
+So ``clk_reg`` may lead ``clk`` at the pins by at most 28.3 ps and lag it by at
+most 44.8 ps, both set by the fast corner. The chip should hold the two edges
+within 28 ps of each other.
+
+The specification's insertion targets are 350 ps on ``clk`` and 420 ps on
+``clk_reg``, and the README states whether they are met. On the run route-12
+database the port registers arrive on average 248.9 ps after the ``clk`` pin
+and 264.7 ps after the ``clk_reg`` pin at SS, as sign-off counts them
+(199.0 ps and 196.7 ps at TT, 172.7 ps and 160.2 ps at FF). The ``clk`` tree
+has 65.8 ps of skew and 303.1 ps of insertion at SS, and the ``clk_reg`` tree
+289.1 ps of insertion.
 
 In scan shift both clocks come from the tester at 100 MHz with ``scan_en`` high.
 In operation ``scan_en`` must be held low.
@@ -108,19 +130,18 @@ are timed only in shift mode.
 At the top level the view is timed with propagated clocks, since it holds the
 block's clock tree as clock tree paths. An input then gets the budget plus the
 reference register's clock arrival as its external delay, and an output the
-budget minus that arrival. On release 1.1 every ``clk`` budget counts from
-an arrival of 259.1 ps and every ``clk_reg`` budget from 272.1 ps at SS,
-without derates. Timed so at SS, the view gives the block's own port slacks within
-4.2 ps on the functional ports and 11.9 ps on the scan ports, whose 100 um port
+budget minus that arrival. On the run route-12 database every ``clk`` budget
+counts from an arrival of 256.9 ps and every ``clk_reg`` budget from 272.6 ps
+at SS, without derates. Timed so at SS, the view gives the block's own port
+slacks within 5.9 ps on the functional ports and 12.8 ps on the scan ports, whose 100 um port
 nets the view can only hold as a pin load (``make acceptance-timing``).
 
 The views carry no derate, because ``write_timing_model`` sets the SDC's
 derates aside, and each setup margin is one number that a derate at the top
 cannot split again. A chip that applies its own 5% OCV to the view therefore
 reads input slacks more optimistic than the block's signed-off ones, by about
-5% of the inside data delay and the capture latency (``fd_ready`` reads
-+115.5 ps underated against +78.6 ps signed off). The signed-off slacks are the
-block's.
+5% of the inside data delay and the capture latency. The signed-off slacks are
+the block's.
 
 
 Physical interface
@@ -224,18 +245,19 @@ database, KLayout for the GDS, OpenSTA for the netlist, SPEF, SDC and Liberty),
 and ``make views`` fails on a view that does not load. ``make layout-report``
 writes the layout report to ``build/wcu/reports/layout_report.rpt``.
 
-In ``wcu.odb`` and ``wcu.def`` the wires of the 275 clock nets above the leaf
-level are FIXED, as are the 1,605 buffers and clock gates on those nets (the
+In ``wcu.odb`` and ``wcu.def`` the wires of the 277 clock nets above the leaf
+level are FIXED, as are the 1,632 buffers and clock gates on those nets (the
 SRAMs are fixed from the floorplan on). The wires were routed before the
 signal nets, on M6 and M7 apart from the via stacks over their pins, and an
 ECO at the chip level should leave them as they are.
 
 Sign-off proves ``wcu.v`` equal to the synthesized netlist at every output,
 register and macro input, with ``scan_en`` at 0. The synthesized netlist is
-compared with the RTL in the same way, but 82 of those 40,275 compare points
-(the next states of 82 registers in the correction paths, such as
-``g_path[0].u_correct.corrected_event[0]``) are only simulated, in 64 random
-runs of 20,000 cycles without a difference, and not proved.
+compared with the RTL in the same way, but on the run route-12 database 693
+of those 40,299 compare points (the next states of registers in the
+correction paths, the ring's read-ahead and the commit unit's write bus, such
+as ``g_path[0].u_correct.corrected_event[0]``) are only simulated, in 64
+random runs of 20,000 cycles without a difference, and not proved.
 
 The kit has no layout for the fakeram macros, so the ten SRAMs are empty cells
 in the GDS and must be treated as black boxes. The GDS is kept only if it holds

@@ -101,3 +101,10 @@ signoff-11,2026-12-25,0625966,sign-off,0.0293,0,0.0042,0,1,11040,SIGNOFF FAIL on
 eco-27,2026-12-25,c29f3ae,ECO,,,,0,1,,trial on the eco-26 database (not in the flow): M2 to M5 obstructions over all 18961 below-M6 shapes of the upper clock nets and net9195 rerouted; the router took the same access via against the obstruction and ended 64 iterations on that one M2 short (70 violations after the first iteration from spacing to the obstructions)
 route-10b,2026-12-25,ae8a578,clock route,,,,,88,,trial of the clock-only route on the route-10 global route with M2 and M3 blocked over every M1 pin shape of another net inside the pass-1 windows (290566 obstructions): 474 then 88 violations after four iterations (231 then 3 without them); the session grew to 45 GB and the kernel stopped it (out of memory); not committed
 route-11,2026-12-25,0625966,sign-off,0.0293,0,0.0042,0,1,11040,clean clone make signoff of 0625966 (2 h 49 min on 15 cores beside route-10 and trials): routed ECO and final databases byte for byte those of route-10; SIGNOFF FAIL 27 pass on the same M2 short (routing and lvs); all 20 project checks pass
+route-12a,2026-12-26,0ae9850,clock route,,,,0,0,,make signoff on a clean clone with the ring error mend (046d62d): groute setup +56.3 ps hold +0.1 ps 0 overflow; the clock-only route left 6 upper nets below M6 outside their windows after 4 passes (three pairs whose windows touch each dropping through the other's) and the run stopped after 2867 s
+route-12,2026-12-26,6c46d2e,detailed route,,,,0,0,,same build folder from the clock-only route with neighbouring upper nets in separate passes: 4 passes (27 with wire faults after pass 1; 12 and 3 nets waiting in passes 2 and 3); signal route 0 violations with the 277 fixed clock wires kept
+eco-28,2026-12-26,1c1ce4d,ECO,0.04955,0,0.0017,0,0,,first round: before setup +46.53 ps hold -9.11 ps; 24 port buffers; 106 slew/cap violations; 0 shorts between fixed clock wires and other nets (router check_drc); 533 nets rerouted; route 3606 163 84 0 violations in one session
+eco-29,2026-12-26,1c1ce4d,ECO,0.04955,0,0.0017,0,0,,second round: 0 shorts and no violation; routing left as it is
+eco-30,2026-12-26,1c1ce4d,ECO,0.04955,0,0.0017,0,0,10909,third round: the same; final database
+signoff-12,2026-12-26,1c1ce4d,sign-off,0.049151,0,0.001704,0,0,10909,SIGNOFF FAIL on eco-30: 28 pass; failed record only (wire 794400 um against 815206 recorded in release 1.1); routing 0 violations 0 shorts; electrical (worst slew 0.2872 ns) ir (1.31%) pass; the project checks of make signoff rebuilt ECO round 1 after the clone's fast-forward and were stopped; run again on the unchanged final database with make -o: all 20 pass; layout report 0.000 um
+signoff-12r,2026-12-26,456a210,sign-off,0.049151,0,0.001704,0,0,10909,signoff run --record on eco-30 (1199 s): SIGNOFF PASS 28 pass; 16 figures written to runs/signoff.csv (wire 794400 um power 103.69 mW)

@@ -192,8 +192,7 @@ failing cases, synthesis and the
 flow through placement and a first global route, the floorplan check and its
 failing case, sign-off's early checks on the placed database, and
 `signoff run signoff/wcu.toml --only lock,design,bench,coverage,mutants`. A clean
-checkout took 17 minutes (1,040 s) on 15 cores at commit 9f8150b, with a flow
-run beside it.
+checkout took 21 minutes (1,255 s) on 15 cores at commit 51518b3.
 
 Other targets:
 
